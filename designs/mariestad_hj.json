@@ -1,0 +1,48 @@
+{
+  "top": "mariestad_hj",
+  "files": [
+    "rtl/hj_pkg.sv",
+    "rtl/hj_sram.sv",
+    "rtl/hj_clock_gate.sv",
+    "rtl/hj_sync.sv",
+    "rtl/hj_ring_node.sv",
+    "rtl/hj_cdc_snapshot.sv",
+    "rtl/hj_cdc_config.sv",
+    "rtl/hj_top_ring.sv",
+    "rtl/hj_lane_ring.sv",
+    "rtl/hj_sketch.sv",
+    "rtl/hj_classify.sv",
+    "rtl/hj_ingress.sv",
+    "rtl/hj_dispatch.sv",
+    "rtl/hj_front.sv",
+    "rtl/hj_merge.sv",
+    "rtl/hj_lane_input.sv",
+    "rtl/hj_cold_table.sv",
+    "rtl/hj_hot_table.sv",
+    "rtl/hj_lane_output.sv",
+    "rtl/hj_lane.sv",
+    "rtl/mariestad_hj.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "hj_tb",
+    "files": ["tb/hj_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/hj_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/mariestad_hj.mk", "sdc": ["constraints/mariestad_hj.func.sdc"]},
+  "goal": {"figure": "bench_probes_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
