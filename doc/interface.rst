@@ -374,7 +374,7 @@ Top registers (node 0):
      - ``STATUS``
      - read, core
      -
-     - bits 15:0 passes completed, bits 20:16 hot keys frozen, bit 24 pass in progress
+     - bits 15:0 passes completed, bits 21:16 hot keys frozen, bit 24 pass in progress
    * - 0x04
      - ``TKEEP_ERRORS``
      - read, core

@@ -1,0 +1,301 @@
+mariestad-hj specification
+==========================
+
+mariestad-hj is the hash-join engine of a query accelerator that has four of them, one per
+LPDDR5X channel. It joins a build relation and a probe relation of 64-bit tuples (32-bit key,
+32-bit row ID) that arrive four to a beat on a 256-bit AXI4-Stream, and it returns matches and
+spills four to a beat on a 512-bit AXI4-Stream. The core runs at 1,066 MHz (938 ps), one eighth
+of the channel's 8,533 MT/s, so that ingress keeps up with one x32 channel.
+
+Skew is the engine's main concern. A few heavy keys would make one lane the bottleneck of both
+build and probe, so a sketch finds them first and the engine treats them apart. Heavy ("hot")
+keys are stored in every lane and served by whichever lane is free. All other ("cold") keys are
+hash-partitioned to one owner lane each.
+
+The design is ASAP7, in two levels. The join lane ``hj_lane`` is hardened once and placed eight
+times around the shared top logic of ``mariestad_hj``. What is seen at the ports of both levels is
+given in the interface description (doc/interface.rst). This document gives the plan behind it.
+
+Operation
+---------
+
+A join is three passes over the ingress port, each ended by ``in_tlast``.
+
+1. **Sketch pass.** The build relation streams in once. The top takes its keys one per cycle into
+   a space-saving sketch of ``SKETCH_ENTRIES`` counters. At the end of the pass the sketch freezes
+   its heaviest keys as the hot set, and each hot key gets a run of entries in the hot table. The
+   top then clears every lane's tables and sends each lane the run bases.
+2. **Build pass.** The build relation streams in again. Each tuple is compared with the hot keys
+   and hashed. A hot tuple is broadcast to all eight lanes, each of which appends it to the key's
+   run in its own copy of the hot table. A cold tuple goes to its owner lane, which stores it in a
+   bucket of four slots.
+3. **Probe pass.** Each probe is compared with the hot keys and hashed, four per cycle. A cold
+   probe crosses the crossbar to its owner lane, which reads the bucket's four slots in one cycle
+   and returns one result for each slot whose key matches. A hot probe goes to any lane that has a
+   hot credit, and that lane reads the key's run, one entry and one result per cycle. Cold lookups
+   go on meanwhile, because the hot and cold tables are separate SRAMs.
+
+Results travel back from the lanes to a merge in the east column, which packs up to four of them
+into each result beat. Each pass ends with a beat that has ``out_tlast`` set, sent after every lane
+has returned its end-of-pass marker.
+
+Each lane looks up one probe per cycle, so the probe pass sustains four probes per cycle when no
+lane gets more than its share. A build beat with ``h`` hot tuples and at most ``c`` cold tuples for
+any one lane needs at least ``h + c`` cycles, because a hot tuple occupies the input of all eight
+lanes.
+
+Sketch, freeze and runs
+-----------------------
+
+The sketch has ``SKETCH_ENTRIES = 4 * HOT_KEYS`` entries of key, count and error. A key already in
+the sketch increments its count. A new key replaces the entry with the smallest count (the
+lowest-numbered among equals), inherits that count as its error, and counts one more. This is the
+space-saving rule, so any key that occurs more than ``N / SKETCH_ENTRIES`` times in a pass of ``N``
+keys is still in the sketch at the end, and for every entry ``count - error`` is a lower bound and
+``count`` an upper bound of the key's true count.
+
+The inherited error matters for a build sorted by key. With 8,000 tuples and 64 entries, a key of
+200 copies is evicted and re-inserted many times if entries are ranked by count alone, and the
+sketch ends full of keys seen once whose counts were inherited. Ranking by ``count - error`` puts
+the heavy keys first: every key above 125 copies is kept, and its ``count - error`` is at least its
+copies after its last insertion.
+
+At the freeze an entry qualifies if ``count - error`` reaches ``HOT_MIN``. The qualifying entries
+are ranked by ``count - error`` and the first ``HOT_KEYS`` become hot. Each hot key gets a run of
+``min(count, 256 - base)`` entries, in rank order from base 0, so the run holds every copy that
+the sketch could have counted, up to the size of the hot table. Build tuples of a hot key beyond
+its run are returned as hot spills.
+
+The match-and-increment is a one-cycle loop, so that a key repeated on every cycle never stalls.
+The 32-bit compare of the next key against every entry runs one stage ahead and is corrected for
+the entry that the current key replaces. The loop itself keeps only the hit vector, the choice of
+entry, the increment, and the bitmap of entries at the smallest count, from which a priority
+encoder picks the entry to replace. The array is placed as a compact, roughly square block because
+this loop crosses it.
+
+``HOT_KEYS`` is the parameter that moves area most. It sets the sketch, the top's compare array
+(four keys against every hot key in one stage) and the run pointers in every lane. It is planned at
+16 and accepted from 8 to 32, and it is set from the first synthesis to bring the engine nearest
+185,000 cells.
+
+Pipeline and cold-probe latency
+-------------------------------
+
+The requirement is at most 15 cycles from the ingress register to the result register, without
+contention. The ingress register captures ``in_tdata`` on the handshake edge and the result
+register drives ``out_tdata``, so the testbench measures this at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - place
+   * - 0
+     - ingress register
+     - west column
+   * - 1
+     - hot compare and hash
+     - west column
+   * - 2
+     - dispatch, credit check, bus launch
+     - west column
+   * - 3
+     - bus register
+     - mid band
+   * - 4
+     - per-lane queue write
+     - band, in front of the lane
+   * - 5
+     - launch register to the lane (queue bypass when empty)
+     - band, in front of the lane
+   * - 6
+     - lane input register, drives the SRAM address
+     - lane port edge
+   * - 7
+     - SRAM read
+     - lane
+   * - 8
+     - key compare, match register
+     - lane
+   * - 9
+     - result queue (bypass when empty)
+     - lane
+   * - 10
+     - lane output register
+     - lane port edge
+   * - 11
+     - transport register
+     - mid band
+   * - 12
+     - east result queue (bypass when empty)
+     - east column
+   * - 13
+     - four-of-eight select into the result register
+     - east column
+
+That leaves two cycles in hand. A stage added anywhere must be taken out somewhere else.
+
+Flow control
+------------
+
+Every channel across the lane boundary is registered on both sides and flow-controlled by credits,
+and no stall signal travels along the band. The dispatch holds a cold and a hot credit counter for
+each lane, and the merge gives each lane credits for its own queue in the east column. A queue must
+hold at least as many entries as its credit round trip has cycles, or the sender idles while credits
+are in flight. The round trips and depths are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - round trip
+     - depth
+   * - lane cold and hot input queues
+     - credit spent at dispatch (edge 2), operation in the lane (edge 6), credit out of the lane
+       (edge 7), back through the band to the counter (edges 8 to 9)
+     - 8 each
+   * - east result queue of each lane
+     - result out of the lane (edge 10), transport (11), queue (12), credit out of the merge (13),
+       band (14), lane credit counter (15)
+     - 8
+
+A cold probe with several matches takes one cycle for each result at the lane's output, so the
+lane's cold pipeline waits while its match register drains. A hot probe occupies the lane's hot
+reader for one cycle for each entry of its run, while cold work continues.
+
+Operations that must reach every lane in order with the rest (clear, run setup and the end-of-pass
+flush) enter both input queues of each lane. The lane carries one out only when it heads both
+queues and every earlier operation has put its results in the result queue, so nothing of the next
+pass overtakes it. They use one cold and one hot credit each.
+
+The merge stops reading a lane's queue at its end-of-pass marker. When all eight markers are at the
+heads, it sends the pass's last beat and drops the markers, so results of the next pass always
+follow the ``out_tlast`` beat.
+
+Output timing
+-------------
+
+The result stream's budget is 610 ps outside the block, because the host DMA sits across the die.
+That leaves ``out_tready`` 300 ps inside (938 - 610 - 28). It reaches the result register only
+through the enables of clock gates on groups of about 32 bits, and that short tree may use SLVT. The
+select never reads ``out_tready``. It works from a registered record of the skid buffer's space, so
+the only path from the pin is the gate enable. ``in_tready`` comes straight from a register, which
+the two-entry skid buffer at the ingress makes possible.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - note
+   * - ``clk``
+     - ``clk``
+     - 938 ps (10 ns in shift)
+     - core
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - register ring, asynchronous to ``clk``
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on both clocks. The modes are ``func`` and
+``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1 by case analysis. In
+``func`` it is 0. Setup is signed off at SS (0.63 V, 100 C), and hold at SS and FF, with 5% OCV on
+cells and nets and 10% on the SRAMs, which have a typical view only. Figures that rest on that view
+are estimates.
+
+``rst_n`` and ``ring_rst_n`` are active low and synchronous to their clocks at the pins, because no
+ASAP7 scan flop has an asynchronous reset. Each level registers its resets at the pins before
+fanning them out, and the first register on every input port takes no reset and sits at the same
+depth, so a transfer in the first cycle after a reset is either taken whole or refused.
+
+A core reset alone clears the engine and holds ``in_tready`` and ``out_tvalid`` low. The ring keeps
+running, and a read of a core register returns the core-in-reset flag. After the reset the ring side
+sends the configuration again, and ``in_tready`` stays low until the core has it. Without that, a
+sketch pass started right after a core reset would freeze with the core's reset value of
+``HOT_MIN`` while the ring still reads back the value that software wrote.
+
+A ring reset alone returns the ring-side registers to their reset values. Configuration reaches the
+core only between passes, so a ring reset never changes a pass in progress.
+
+Both clock crossings use a request and acknowledge handshake with held data. The held data sits in a
+shadow register that no reset clears and that loads only while request and acknowledge are both
+low, so a reset on either side can never tear a word in flight. Each side sees the other's reset
+through a synchronizer and restarts its handshakes only when both are out of reset.
+
+The minimum reset lengths are 64 ``clk`` cycles for ``rst_n`` and 8 ``ring_clk`` cycles for
+``ring_rst_n``. A reset must outlast its own pin register and pipeline (two or three cycles of its
+clock) and be seen by the synchronizer on the other clock for three of that clock's cycles. 64
+core cycles are 60 ns, six ring cycles, and 8 ring cycles are 80 ns.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFHx*``, which has only an inverted output, so chains invert). Chains
+hold at most 1,500 flops. The lane has four chains, and the top brings each lane chain to a port pair
+of its own and adds chains of its own, 48 pairs in all. A chain that moves from one clock to the
+other gets a ``DLLx1`` lockup latch. Clock gates take ``scan_en`` on their SE pin. No chain ends on
+the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The lane is a 2:1 rectangle sized at 54% utilization, where utilization is the standard-cell area
+(taps in, fill and decap out) plus the SRAM area over the core, on the placed lane after scan
+insertion and repair. The first estimate was 3,000 um2 of cells and 3,511 um2 of SRAM (five
+macros of 16.72 x 42.0 um), which gives 6,511 / 0.54 = 12,057 um2 and so about 155 x 78 um. The
+outline is fixed from the first synthesis.
+
+The five SRAMs stand upright along the north edge, away from the ports. Their signal pins are all on
+the west side on M4, so the four cold SRAMs form two mirrored pairs whose pin sides face a shared
+logic channel of about 14 um, and the hot SRAM stands at the east end with 12 um of logic west of
+it. Each SRAM input needs room for about five hold buffers. The compare and result logic sits
+between the SRAM row and the port edge. Every port is on the south edge, on M3 and M5, and lane
+signals use M1 to M6. About 210 pins fit on a 155 um edge at two vertical layers.
+
+At the top, lanes 0 to 3 stand in a row north of a shared band and lanes 4 to 7 in a row south of
+it, placed R0 and MX so that every lane's port edge faces the band. Neighbouring lanes are 12 um
+apart or less, and these channels hold no cells. A west column holds the ingress, sketch, classify
+and dispatch logic, and an east column holds the merge queues, the select and the result registers.
+Ingress pins run down the west edge, result pins down the east edge, and ring, clock and test pins
+along the south edge.
+
+The band is sized for the wires that cross its middle: the four tuples of the broadcast bus (about
+80 bits each) and the eight result paths (about 100 bits each), about 1,200 in all. Horizontal
+routing in the band uses M4 (48 nm pitch) and M6 (64 nm), about 36 tracks per um together, and at
+half of those for through wires the band needs about 1,200 / 18 = 67 um. It starts at 60 um and is
+set from the first congestion map. The die is then about 4 x 155 + 3 x 12 plus the two columns wide
+(about 720 um) and 2 x 78 + 60 high (about 220 um).
+
+``clk`` enters in the middle channel of the south row and runs north to the band, where a balanced
+trunk feeds the eight lane clock pins and the top's registers. The top's registers in front of each
+lane are clocked near the lane's own clock arrival. Top signals use up to M7, which also carries the
+ring and test wires north over the south row.
+
+Power
+-----
+
+The lane's grid has M1 and M2 rails, M5 straps that also cross the SRAMs' M4 supply pins, and M6
+straps that are its power pins. The top adds M7 straps that land on the lanes' M6 pins, and an M8 and
+M9 mesh. M8 and M9 carry no signals. The top is fed at points on its M9 straps that stand for the
+package bumps, one VDD and one VSS site every 50 um, each spread over the straps under a 16 um pad.
+
+Static drop is held to 3% per rail. The two levels' drops add, so the limit is shared as 1% inside a
+lane and 2% at the top. The requirements take each SRAM as 1.5 mW at full load. The SRAM's own view
+gives more, about 3.0 mW at 1,066 MHz (1.345 pJ on each clock edge whatever ``ce_in`` does, and
+0.13 mW of leakage), and the drop analysis uses that view, so the grid over the SRAM row is sized for
+3.0 mW a macro. SRAM power and drop rest on a typical-only view and are estimates. SLVT stays within
+35% of cells at each level.
+
+Verification
+------------
+
+A Python reference model (``model/hj_model.py``) implements the rules of this document and the
+interface description. It writes the testbench's expected results into ``tests/cases``. The
+self-checking testbench drives the top from those files and from its own ring and reset sequences,
+and checks each lane where it stands. Its runs are listed in the design review table
+(doc/design_review.rst) beside the case each one covers.
