@@ -62,12 +62,13 @@ def read_package(path=PACKAGE):
         raise ValueError(f"HOT_MIN_RESET not found in {path}")
     hot_min_reset = int(match.group(1))
 
-    match = re.search(r"H3_ROWS\s*\[\s*32\s*\]\s*=\s*'\{(.*?)\}\s*;", text, re.S)
+    match = re.search(r"function automatic logic \[10:0\] h3_row.*?endfunction", text, re.S)
     if match is None:
-        raise ValueError(f"H3_ROWS not found in {path}")
-    rows = tuple(int(row, 16) for row in re.findall(r"\d+'h([0-9a-fA-F]+)", match.group(1)))
-    if len(rows) != 32:
-        raise ValueError(f"H3_ROWS in {path} has {len(rows)} rows, not 32")
+        raise ValueError(f"h3_row not found in {path}")
+    found = dict(re.findall(r"(\d+): return 11'h([0-9a-fA-F]+);", match.group(0)))
+    if sorted(map(int, found)) != list(range(32)):
+        raise ValueError(f"h3_row in {path} does not give exactly rows 0 to 31")
+    rows = tuple(int(found[str(index)], 16) for index in range(32))
 
     sizes = Sizes(
         hot_keys=hot_keys,

@@ -56,19 +56,50 @@ package hj_pkg;
   } pass_t;
 
   // H3 hash rows: bit i of the key selects row i; result bits 2:0 are the lane, 10:3 the bucket
-  localparam logic [10:0] H3_ROWS [32] = '{
-    11'h63a, 11'h4ab, 11'h3ac, 11'h626, 11'h3af, 11'h123, 11'h01a, 11'h271,
-    11'h76c, 11'h191, 11'h25d, 11'h731, 11'h618, 11'h23e, 11'h6bc, 11'h2d2,
-    11'h7ef, 11'h751, 11'h422, 11'h49d, 11'h172, 11'h14f, 11'h4db, 11'h3d9,
-    11'h66f, 11'h239, 11'h66e, 11'h6ae, 11'h32b, 11'h2c8, 11'h022, 11'h72f
-  };
+  function automatic logic [10:0] h3_row(input int index);
+    case (index)
+      0: return 11'h63a;
+      1: return 11'h4ab;
+      2: return 11'h3ac;
+      3: return 11'h626;
+      4: return 11'h3af;
+      5: return 11'h123;
+      6: return 11'h01a;
+      7: return 11'h271;
+      8: return 11'h76c;
+      9: return 11'h191;
+      10: return 11'h25d;
+      11: return 11'h731;
+      12: return 11'h618;
+      13: return 11'h23e;
+      14: return 11'h6bc;
+      15: return 11'h2d2;
+      16: return 11'h7ef;
+      17: return 11'h751;
+      18: return 11'h422;
+      19: return 11'h49d;
+      20: return 11'h172;
+      21: return 11'h14f;
+      22: return 11'h4db;
+      23: return 11'h3d9;
+      24: return 11'h66f;
+      25: return 11'h239;
+      26: return 11'h66e;
+      27: return 11'h6ae;
+      28: return 11'h32b;
+      29: return 11'h2c8;
+      30: return 11'h022;
+      31: return 11'h72f;
+      default: return 11'h000;
+    endcase
+  endfunction
 
   function automatic logic [10:0] h3_hash(input logic [31:0] key);
     logic [10:0] hash;
     hash = '0;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
       if (key[bit_index]) begin
-        hash = hash ^ H3_ROWS[bit_index];
+        hash = hash ^ h3_row(bit_index);
       end
     end
     return hash;

@@ -1,0 +1,146 @@
+// Configuration transfer from the ring clock to the core clock
+//
+// The ring side sends the hot-key threshold after every write and after either reset ends, by a
+// request and acknowledge handshake with the value held in a shadow register. The core side
+// keeps the last value it received and applies it only while the core is idle, so a pass never
+// sees the threshold change. The core holds core_loaded low from its reset until it has applied
+// a value.
+module hj_cdc_config
+  import hj_pkg::*;
+(
+  input  logic                  ring_clk,
+  input  logic                  ring_rst,
+  input  logic [COUNT_BITS-1:0] ring_value,
+  input  logic                  ring_written,
+  input  logic                  clk,
+  input  logic                  core_rst,
+  input  logic                  core_idle,
+  output logic [COUNT_BITS-1:0] core_value,
+  output logic                  core_loaded
+);
+
+  logic                  pending;
+  logic                  request;
+  logic                  acknowledge_seen;
+  logic                  core_reset_seen;
+  logic                  shadow_free;
+  logic                  start;
+  logic [COUNT_BITS-1:0] shadow;
+  logic                  request_seen;
+  logic                  ring_reset_seen;
+  logic                  acknowledge;
+  logic                  capture;
+  logic [COUNT_BITS-1:0] received_value;
+  logic                  received;
+
+  // ring side synchronizers
+  // The acknowledge reads as high through a ring reset, so the shadow stays frozen until the
+  // core side is seen to be idle.
+  hj_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_acknowledge_sync (
+    .clk (ring_clk),
+    .rst (ring_rst),
+    .d   (acknowledge),
+    .q   (acknowledge_seen)
+  );
+
+  hj_sync u_core_reset_sync (
+    .clk (ring_clk),
+    .rst (1'b0),
+    .d   (core_rst),
+    .q   (core_reset_seen)
+  );
+
+  // transfer wanted
+  // A write in the cycle that a transfer starts leaves pending set, because the shadow then
+  // takes the value from before the write.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      pending <= 1'b1;
+    end else if (ring_written || core_reset_seen) begin
+      pending <= 1'b1;
+    end else if (start) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // shadow register, no reset
+  assign shadow_free = !request && !acknowledge_seen;
+  assign start = shadow_free && pending && !core_reset_seen;
+
+  always_ff @(posedge ring_clk) begin
+    if (shadow_free) begin
+      shadow <= ring_value;
+    end
+  end
+
+  // request
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      request <= 1'b0;
+    end else if (request && acknowledge_seen) begin
+      request <= 1'b0;
+    end else if (start) begin
+      request <= 1'b1;
+    end
+  end
+
+  // core side synchronizers
+  hj_sync u_request_sync (
+    .clk (clk),
+    .rst (core_rst),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  hj_sync u_ring_reset_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (ring_rst),
+    .q   (ring_reset_seen)
+  );
+
+  // received value, no reset
+  assign capture = request_seen && !acknowledge && !ring_reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      received_value <= shadow;
+    end
+  end
+
+  // acknowledge
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      acknowledge <= 1'b0;
+    end else if (capture) begin
+      acknowledge <= 1'b1;
+    end else if (!request_seen) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // waiting for an idle core
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      received <= 1'b0;
+    end else if (capture) begin
+      received <= 1'b1;
+    end else if (core_idle) begin
+      received <= 1'b0;
+    end
+  end
+
+  // applied value
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      core_value <= HOT_MIN_RESET;
+      core_loaded <= 1'b0;
+    end else if (received && core_idle) begin
+      core_value <= received_value;
+      core_loaded <= 1'b1;
+    end
+  end
+
+endmodule
