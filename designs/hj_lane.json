@@ -8,6 +8,7 @@
     "rtl/hj_ring_node.sv",
     "rtl/hj_cdc_snapshot.sv",
     "rtl/hj_lane_ring.sv",
+    "rtl/hj_lane_queue.sv",
     "rtl/hj_lane_input.sv",
     "rtl/hj_cold_table.sv",
     "rtl/hj_hot_table.sv",

@@ -16,6 +16,7 @@
     "rtl/hj_dispatch.sv",
     "rtl/hj_front.sv",
     "rtl/hj_merge.sv",
+    "rtl/hj_lane_queue.sv",
     "rtl/hj_lane_input.sv",
     "rtl/hj_cold_table.sv",
     "rtl/hj_hot_table.sv",
@@ -25,24 +26,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "hj_tb",
-    "files": ["tb/hj_tb.sv"],
+    "files": [
+      "tb/hj_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/hj_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mariestad_hj.mk", "sdc": ["constraints/mariestad_hj.func.sdc"]},
-  "goal": {"figure": "bench_probes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mariestad_hj.mk",
+    "sdc": [
+      "constraints/mariestad_hj.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_probes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

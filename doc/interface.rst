@@ -337,7 +337,8 @@ a hop count other than 15 was addressed to no node, and its other bytes come bac
 
 The acting node sets the done bit. A write stores bytes 2 to 5 in the register and passes them on.
 A read replaces bytes 2 to 5 with the register's value. A write to a read-only register changes
-nothing. An address that the node lacks sets the no-such-register bit and changes nothing else.
+nothing. An address that the node lacks sets the no-such-register bit beside the done bit, and the
+data bytes pass unchanged.
 A read of a core register while the core is in reset, as the ring side sees it, returns zero
 data with the core-in-reset bit.
 
@@ -419,7 +420,9 @@ Lane registers (nodes 1 to 8):
 
 Core registers are counted on ``clk`` and copied to the ring side as a snapshot, by a request and
 acknowledge handshake that repeats while both sides are out of reset. A read returns the latest
-snapshot, which is at most about 10 ring cycles old.
+snapshot, which is at most about 10 ring cycles old. After a ring reset alone, the first reads can
+return the last snapshot from before the reset, until the first transfer after it completes (about
+three ring cycles).
 
 Configuration (``HOT_MIN``) is held on the ring side and sent to the core by the same kind of
 handshake, after every write and after either reset ends. The core applies the latest value it
