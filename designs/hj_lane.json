@@ -48,8 +48,11 @@
       "rtl/hj_sketch.sv",
       "rtl/hj_classify.sv",
       "rtl/hj_ingress.sv",
+      "rtl/hj_lane_port.sv",
       "rtl/hj_dispatch.sv",
       "rtl/hj_front.sv",
+      "rtl/hj_gated_register.sv",
+      "rtl/hj_result_queue.sv",
       "rtl/hj_merge.sv",
       "rtl/mariestad_hj.sv",
       "tb/hj_tb.sv"
