@@ -64,7 +64,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=sketch",
+      "+test=spills",
+      "+test=skew",
+      "+test=random +seed=1",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets +seed=3",
+      "+test=handshake_reset",
+      "+test=config_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,13 +63,25 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=sketch",
+      "+test=spills",
+      "+test=skew",
+      "+test=random +seed=1",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets +seed=3",
+      "+test=handshake_reset",
+      "+test=config_reset"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/hj_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "hj_lane"
   ],
   "platform": "asap7",
   "flow": {

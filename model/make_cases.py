@@ -175,7 +175,10 @@ def sketch_repeat():
 
 def sketch_sorted():
     case = Case("sketch_sorted", 4)
-    light_total = 8000 - 200 - 150 - 130
+
+    # every heavy key stays above the guarantee of N / SKETCH_ENTRIES
+    total = 125 * SIZES.sketch_entries
+    light_total = total - 200 - 150 - 130
     counts = {}
     remaining = light_total
     while remaining > 0:
@@ -199,7 +202,7 @@ def sketch_sorted():
     tuples_sorted = []
     for key in sorted(counts):
         tuples_sorted.extend([key] * counts[key])
-    check(len(tuples_sorted) == 8000, "sketch_sorted size")
+    check(len(tuples_sorted) == total, "sketch_sorted size")
     build = rows_for(tuples_sorted, 0x40000000)
     case.run_pass(PASS_SKETCH, build)
     case.run_pass(PASS_BUILD, build)

@@ -27,6 +27,7 @@ module hj_cdc_config
   logic                  start;
   logic [COUNT_BITS-1:0] shadow;
   logic                  request_seen;
+  logic                  armed;
   logic                  ring_reset_seen;
   logic                  acknowledge;
   logic                  capture;
@@ -79,6 +80,8 @@ module hj_cdc_config
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       request <= 1'b0;
+    end else if (core_reset_seen) begin
+      request <= 1'b0;
     end else if (request && acknowledge_seen) begin
       request <= 1'b0;
     end else if (start) begin
@@ -101,8 +104,18 @@ module hj_cdc_config
     .q   (ring_reset_seen)
   );
 
+  // A request that is already high when the core leaves reset was started before the reset and
+  // may carry an old value, so the core waits to see the request low before it takes one.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      armed <= 1'b0;
+    end else if (!request_seen) begin
+      armed <= 1'b1;
+    end
+  end
+
   // received value, no reset
-  assign capture = request_seen && !acknowledge && !ring_reset_seen;
+  assign capture = armed && request_seen && !acknowledge && !ring_reset_seen;
 
   always_ff @(posedge clk) begin
     if (capture) begin

@@ -2,7 +2,7 @@
 package hj_pkg;
 
   // sizing
-  localparam int HOT_KEYS = 16;
+  localparam int HOT_KEYS = 8;
   localparam int SKETCH_ENTRIES = 4 * HOT_KEYS;
   localparam int HOT_INDEX_BITS = $clog2(HOT_KEYS);
   localparam int SKETCH_INDEX_BITS = $clog2(SKETCH_ENTRIES);

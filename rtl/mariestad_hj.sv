@@ -39,10 +39,20 @@ module mariestad_hj
   // register on every input port.
   logic core_rst;
   logic ring_rst;
+  logic ingress_rst;
+  logic front_ready;
 
   always_ff @(posedge clk) begin
     core_rst <= ~rst_n;
   end
+
+  // A copy of the reset register beside the ingress pins drops in_tready on the edge that
+  // samples the reset, so no beat is taken while the logic behind the port is in reset.
+  always_ff @(posedge clk) begin
+    ingress_rst <= ~rst_n;
+  end
+
+  assign in_tready = front_ready & ~ingress_rst;
 
   always_ff @(posedge ring_clk) begin
     ring_rst <= ~ring_rst_n;
@@ -85,7 +95,7 @@ module mariestad_hj
     .in_tuser            (in_tuser),
     .in_tlast            (in_tlast),
     .in_tvalid           (in_tvalid),
-    .in_tready           (in_tready),
+    .in_tready           (front_ready),
     .hot_min             (hot_min),
     .config_loaded       (config_loaded),
     .core_idle           (core_idle),
