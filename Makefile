@@ -1,0 +1,137 @@
+LEVEL ?= hj_lane
+include flow/$(LEVEL).mk
+
+# A level may give its own script for a stage. A top names its hardened blocks, whose views lie
+# in BLOCK_VIEWS.
+FLOORPLAN_TCL ?= flow/floorplan.tcl
+PDN_TCL ?= flow/pdn.tcl
+STITCH_TCL ?= flow/stitch.tcl
+BLOCKS ?=
+BLOCK_VIEWS ?=
+BLOCK_FILES = $(foreach block,$(BLOCKS),$(BLOCK_VIEWS)/$(block).lef \
+                $(foreach corner,slow fast,$(BLOCK_VIEWS)/$(block)_$(corner).lib))
+export BLOCKS BLOCK_VIEWS
+
+OUT ?= build/$(LEVEL)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+PYTHON_EXE ?= $(shell command -v python3)
+export PYTHON_EXE
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+
+# settings that each stage reads, besides the common ones
+COMMON_SETTINGS = DESIGN PLATFORM_DIR VT_LIST MACRO_MASTERS DONT_USE SDC_FUNC SDC_SHIFT
+synth_SETTINGS = RTL_FILES SYNTH_DELAY_PS
+floorplan_SETTINGS = UTILIZATION ASPECT REPAIR_ALLOWANCE CORE_MARGIN OUTLINE PORT_LAYERS \
+                     PORT_GROUPS MACRO_ROW MACRO_HALO TAP_DISTANCE
+pdn_SETTINGS = MACRO_HALO PDN_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH
+scan_SETTINGS =
+gplace_SETTINGS = PLACE_DENSITY
+stitch_SETTINGS = SCAN_CHAINS SCAN_MAX_LENGTH SYNC_FIRST_STAGE PDN_M6_PITCH
+placed_SETTINGS =
+SETTINGS = OUT THREADS $(COMMON_SETTINGS) $(sort $(foreach stage,synth floorplan pdn scan gplace stitch placed,$($(stage)_SETTINGS)))
+export $(SETTINGS)
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+COMMON_TCL = flow/setup.tcl flow/report.tcl $(SDC_FUNC)
+
+.PHONY: synth floorplan pdn scan gplace stitch place image views early clean-level FORCE
+.PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-gplace lane-stitch lane-place lane-image lane-early
+.DELETE_ON_ERROR:
+
+synth: $(OUT)/synth.v
+floorplan: $(OUT)/floorplan.odb
+pdn: $(OUT)/pdn.odb
+scan: $(OUT)/scan.odb
+gplace: $(OUT)/gplace.odb
+stitch: $(OUT)/stitch.odb
+place: $(OUT)/placed.odb
+image: $(OUT)/placed.png
+
+lane-%:
+	$(MAKE) LEVEL=hj_lane $*
+
+# Each stage restarts only when the content of its inputs or settings changes. The stamp is
+# rewritten only then, so a rerun that gives the same file stops the chain there.
+define stamp
+@mkdir -p $(@D)/logs $(@D)/reports
+@{ sha256sum $(filter-out FORCE,$^); echo '$(foreach name,$(COMMON_SETTINGS) $($(basename $(@F))_SETTINGS),$(name)=$($(name)))'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# Runs one stage with its log and its run time.
+define run_stage
+@echo "stage $(1)"
+@start=$$(date +%s); \
+if $(2) > $(OUT)/logs/$(1).log 2>&1; then \
+  echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(OUT)/logs/runtimes.txt; \
+else \
+  tail -n 40 $(OUT)/logs/$(1).log; exit 1; \
+fi
+endef
+
+$(OUT)/synth.stamp: $(RTL_FILES) flow/synth.tcl flow/$(LEVEL).mk FORCE
+	$(stamp)
+
+$(OUT)/synth.v: $(OUT)/synth.stamp
+	$(call run_stage,synth,$(YOSYS) -q -c flow/synth.tcl)
+
+$(OUT)/floorplan.stamp: $(OUT)/synth.v $(FLOORPLAN_TCL) $(COMMON_TCL) $(BLOCK_FILES) FORCE
+	$(stamp)
+
+$(OUT)/floorplan.odb: $(OUT)/floorplan.stamp
+	$(call run_stage,floorplan,$(OPENROAD_RUN) $(FLOORPLAN_TCL))
+
+$(OUT)/pdn.stamp: $(OUT)/floorplan.odb $(PDN_TCL) $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(OUT)/pdn.odb: $(OUT)/pdn.stamp
+	$(call run_stage,pdn,$(OPENROAD_RUN) $(PDN_TCL))
+
+$(OUT)/scan.stamp: $(OUT)/pdn.odb flow/scan.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(OUT)/scan.odb: $(OUT)/scan.stamp
+	$(call run_stage,scan,$(OPENROAD_RUN) flow/scan.tcl)
+
+$(OUT)/gplace.stamp: $(OUT)/scan.odb flow/global_place.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(OUT)/gplace.odb: $(OUT)/gplace.stamp
+	$(call run_stage,gplace,$(OPENROAD_RUN) flow/global_place.tcl)
+
+$(OUT)/stitch.stamp: $(OUT)/gplace.odb $(STITCH_TCL) $(COMMON_TCL) $(SDC_SHIFT) FORCE
+	$(stamp)
+
+$(OUT)/stitch.odb: $(OUT)/stitch.stamp
+	$(call run_stage,stitch,$(OPENROAD_RUN) $(STITCH_TCL))
+
+$(OUT)/placed.stamp: $(OUT)/stitch.odb flow/place.tcl $(COMMON_TCL) $(SDC_SHIFT) FORCE
+	$(stamp)
+
+$(OUT)/placed.odb: $(OUT)/placed.stamp
+	$(call run_stage,place,$(OPENROAD_RUN) flow/place.tcl)
+
+$(OUT)/%.png: $(OUT)/%.odb flow/image.tcl flow/image.py
+	$(call run_stage,image_$*,IMAGE_STAGE=$* $(OPENROAD_RUN) flow/image.tcl)
+
+# views of a hardened block for the level above, each corner in a session of its own
+VIEW_SOURCE ?= placed
+VIEW_FILES = $(OUT)/views/$(DESIGN).lef $(foreach corner,slow typical fast,$(OUT)/views/$(DESIGN)_$(corner).lib)
+views: $(VIEW_FILES)
+
+$(VIEW_FILES): $(OUT)/views/$(DESIGN)%: $(OUT)/$(VIEW_SOURCE).odb flow/abstract.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	$(call run_stage,views$(basename $*),VIEW=$(or $(patsubst _%,%,$(basename $*)),lef) VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD_RUN) flow/abstract.tcl)
+
+early: $(OUT)/placed.odb
+	signoff run signoff/$(LEVEL).toml --early $(OUT)/placed.odb
+
+clean-level:
+	rm -rf $(OUT)
+
+FORCE:

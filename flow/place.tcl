@@ -1,0 +1,21 @@
+source flow/setup.tcl
+source flow/report.tcl
+load_checkpoint stitch
+
+# electrical repair
+# Slew, capacitance and fanout are mended before the cells are legalized. Hold waits for the
+# clock tree.
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1.0 [get_lib_pins */TIELOx1_ASAP7_75t_$flop_vt/L]
+repair_tie_fanout -separation 1.0 [get_lib_pins */TIEHIx1_ASAP7_75t_$flop_vt/H]
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage placed
+write_checkpoint placed
+write_verilog $out/placed.v
