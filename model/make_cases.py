@@ -208,7 +208,8 @@ def sketch_sorted():
     case.run_pass(PASS_BUILD, build)
 
     light = ordered[::150][:20]
-    probe_keys = [heavy_200, heavy_150, heavy_130] + light + [0x00000001]
+    # each hot key eight times, so that every lane serves it
+    probe_keys = [heavy_200, heavy_150, heavy_130] * 8 + light + [0x00000001]
     case.run_pass(PASS_PROBE, rows_for(probe_keys, 0x41000000))
 
     def verify(engine):
@@ -222,7 +223,7 @@ def sketch_sorted():
         probe_results = [result for result in engine.results if result.pass_index == 2]
         hot_200 = sum(1 for result in probe_results
                       if result.key == heavy_200 and result.kind == KIND_HOT_MATCH)
-        check(hot_200 == 200, "sketch_sorted heaviest key run")
+        check(hot_200 == 8 * 200, "sketch_sorted heaviest key run")
     return case, verify
 
 
@@ -355,7 +356,8 @@ def back_to_back():
     build = [new_long] * 50 + [long_key] * 20 + new_cold + [cold[0]]
     rng.shuffle(build)
     case.run_pass(PASS_BUILD, rows_for(build, 0x76000000))
-    probe_f = [long_key, new_long, cold[0], cold[1], short_key, new_cold[0]]
+    # every old cold key again, so that each lane's clear is seen
+    probe_f = [long_key, new_long, cold[0], cold[1], short_key, new_cold[0]] + cold[2:]
     case.run_pass(PASS_PROBE, rows_for(probe_f, 0x77000000))
 
     def verify(engine):

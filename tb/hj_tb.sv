@@ -1432,6 +1432,15 @@ module hj_tb;
     board.fail($sformatf("read of node %0d register %h still shows the core in reset", node, address));
   endtask
 
+  // STATUS in the middle of a long pass
+  task automatic check_busy_body();
+    logic [31:0] data;
+    read_core_register_body(0, REG_STATUS, data);
+    if (data[24] != 1'b1) begin
+      board.fail("STATUS shows no pass in progress in the middle of a pass");
+    end
+  endtask
+
   // STATUS and TKEEP_ERRORS against the passes seen since the last core reset
   task automatic check_top_counters_body();
     logic [31:0] data;
@@ -1497,6 +1506,7 @@ module hj_tb;
   localparam int JOB_TOP_COUNTERS = 4;
   localparam int JOB_LANE_COUNTERS = 5;
   localparam int JOB_PASSES_DONE = 6;
+  localparam int JOB_BUSY = 7;
 
   int          job_kind = 0;
   int          job_node = 0;
@@ -1525,6 +1535,7 @@ module hj_tb;
         JOB_TOP_COUNTERS: check_top_counters_body();
         JOB_LANE_COUNTERS: check_lane_counters_body(job_node != 0);
         JOB_PASSES_DONE: wait_passes_done_body(int'(job_data));
+        JOB_BUSY: check_busy_body();
         default: board.fail("unknown job");
       endcase
       jobs_done = jobs_done + 1;
@@ -1546,6 +1557,10 @@ module hj_tb;
 
   task automatic check_top_counters();
     run_job(JOB_TOP_COUNTERS, 0, 8'h00, 32'h0);
+  endtask
+
+  task automatic check_busy();
+    run_job(JOB_BUSY, 0, 8'h00, 32'h0);
   endtask
 
   task automatic check_lane_counters(input bit exact);
@@ -1581,6 +1596,10 @@ module hj_tb;
     if (first < 0) begin
       board.finish_run();
     end
+
+    // the sketch pass lasts about 4,100 cycles, and this read ends well inside it
+    wait_ring_cycles(60);
+    check_busy();
     wait_passes_done(200000);
     probe_pass = board.find_pass(first, PASS_PROBE);
     if (probe_pass < 0) begin
