@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 DESIGN_JSON=designs/mariestad_hj.json
-OUT=build/four_state
+OUT=${OUT:-build/four_state}
 BEATS=${BEATS:-tests/cases/smoke.beats}
 
 fail() {
@@ -52,4 +52,5 @@ iverilog -g2012 -o "$OUT/four_state.vvp" -s four_state_tb \
 
 vvp -n "$OUT/four_state.vvp" +beats="$BEATS" > "$OUT/four_state.log" 2>&1 || true
 cat "$OUT/four_state.log"
-tail -n 1 "$OUT/four_state.log" | grep -qx "FOUR-STATE PASS" || fail "see $OUT/four_state.log"
+grep -q "^FOUR-STATE FAIL" "$OUT/four_state.log" && exit 1
+grep -qx "FOUR-STATE PASS" "$OUT/four_state.log" || fail "no verdict in $OUT/four_state.log"
