@@ -183,6 +183,18 @@ select never reads ``out_tready``. It works from a registered record of the skid
 the only path from the pin is the gate enable. ``in_tready`` comes straight from a register, which
 the two-entry skid buffer at the ingress makes possible.
 
+Lane budgets
+------------
+
+One constraint set serves all eight lane instances. Each top-to-lane path is split at the lane pin.
+The first budget gives the outside of the lane half of the period, so the lane's input and output
+delays are 469 ps against ``clk``, counted from the mean clock arrival. The lane then keeps
+938 - 469 - 28 = 441 ps for its own part, and the two parts of every path sum to 910 ps, the period
+less the setup uncertainty. Ring ports have 5 ns each way against ``ring_clk``. The budget is
+revised once from the first flat run with extracted parasitics and then frozen, and both versions
+are kept. ``scripts/check_budgets.py`` adds each port's budget to the lane's measured share of the
+path and holds the sum to 910 ps.
+
 Clocks, resets and modes
 ------------------------
 

@@ -22,12 +22,20 @@ foreach corner {ss ff} {
   foreach macro $::env(MACRO_MASTERS) {
     read_liberty -corner $corner $lib_dir/$macro.lib
   }
+  foreach block $::env(BLOCKS) {
+    read_liberty -corner $corner $::env(BLOCK_VIEWS)/${block}_[dict get {ss slow ff fast} $corner].lib
+  }
 }
 
 # Reads a stage's database with the functional constraints and wire parasitics.
 proc load_checkpoint {stage} {
   read_db $::out/$stage.odb
   read_sdc $::env(SDC_FUNC)
+
+  # The flow leaves scan enable free, so that repair buffers its tree and times the shift paths.
+  # Sign-off holds it by case analysis in each mode.
+  unset_case_analysis [get_ports scan_en]
+
   source $::platform/setRC.tcl
   # The platform estimates clock wires at 51 ohm/um, while the tree is routed on M5 at 19.
   set_wire_rc -clock -layer M5
