@@ -1,3 +1,4 @@
+import os
 import sys
 
 import klayout.db as db
@@ -49,6 +50,6 @@ view.max_hier()
 view.zoom_fit()
 
 die = top.dbbox()
-width = 1600
+width = int(os.environ.get("IMAGE_WIDTH", "1600"))
 height = int(width * die.height() / die.width()) + 40
 view.save_image(png_file, width, height)
