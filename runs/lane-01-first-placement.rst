@@ -23,9 +23,9 @@ netlist held ``scan_en`` by case analysis in the flow, so repair left its net un
 the SE pins) and the scan-enable paths dominated. The flow now lifts that case analysis while it
 repairs, and sign-off still holds ``scan_en`` in each mode.
 
-The cause is structure, not placement, so the fix went into the RTL: the insert decision and the
-valid-bit write are split into two registered stages with a bypass for back-to-back inserts to one
-bucket, the ring counters count from a registered pulse, and the wide decodes start from duplicated
+The cause is structure, not placement, so the next change is in the RTL: split the insert decision
+and the valid-bit write into two registered stages with a bypass for back-to-back inserts to one
+bucket, count the ring counters from a registered pulse, and start the wide decodes from duplicated
 registers. A trial of ``repair_timing`` on this netlist only reached -323 ps after three minutes.
 
 Not run: the clock tree, hold, routing, and every sign-off group beyond the early checks, which
