@@ -99,6 +99,7 @@ module hj_front
   hj_sketch u_sketch (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .start      (sketch_start),
     .key_valid  (sketch_key_valid),
     .key        (sketch_key),
