@@ -5,6 +5,7 @@ include flow/$(LEVEL).mk
 # in BLOCK_VIEWS.
 FLOORPLAN_TCL ?= flow/floorplan.tcl
 PDN_TCL ?= flow/pdn.tcl
+GPLACE_TCL ?= flow/global_place.tcl
 STITCH_TCL ?= flow/stitch.tcl
 BLOCKS ?=
 BLOCK_VIEWS ?=
@@ -23,15 +24,15 @@ export PYTHON_EXE
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-# settings that each stage reads, besides the common ones
+# settings that each stage reads, besides the common ones and those that a level adds
 COMMON_SETTINGS = DESIGN PLATFORM_DIR VT_LIST MACRO_MASTERS DONT_USE SDC_FUNC SDC_SHIFT
 synth_SETTINGS = RTL_FILES SYNTH_DELAY_PS
-floorplan_SETTINGS = UTILIZATION ASPECT REPAIR_ALLOWANCE CORE_MARGIN OUTLINE PORT_LAYERS \
+floorplan_SETTINGS += UTILIZATION ASPECT REPAIR_ALLOWANCE CORE_MARGIN OUTLINE PORT_LAYERS \
                      PORT_GROUPS MACRO_ROW MACRO_HALO TAP_DISTANCE
-pdn_SETTINGS = MACRO_HALO PDN_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH
+pdn_SETTINGS += MACRO_HALO PDN_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH
 scan_SETTINGS =
-gplace_SETTINGS = PLACE_DENSITY
-stitch_SETTINGS = SCAN_CHAINS SCAN_MAX_LENGTH SYNC_FIRST_STAGE PDN_M6_PITCH
+gplace_SETTINGS += PLACE_DENSITY
+stitch_SETTINGS += SCAN_CHAINS SCAN_MAX_LENGTH SYNC_FIRST_STAGE PDN_M6_PITCH
 placed_SETTINGS =
 SETTINGS = OUT THREADS $(COMMON_SETTINGS) $(sort $(foreach stage,synth floorplan pdn scan gplace stitch placed,$($(stage)_SETTINGS)))
 export $(SETTINGS)
@@ -98,11 +99,11 @@ $(OUT)/scan.stamp: $(OUT)/pdn.odb flow/scan.tcl $(COMMON_TCL) FORCE
 $(OUT)/scan.odb: $(OUT)/scan.stamp
 	$(call run_stage,scan,$(OPENROAD_RUN) flow/scan.tcl)
 
-$(OUT)/gplace.stamp: $(OUT)/scan.odb flow/global_place.tcl $(COMMON_TCL) FORCE
+$(OUT)/gplace.stamp: $(OUT)/scan.odb $(GPLACE_TCL) $(COMMON_TCL) FORCE
 	$(stamp)
 
 $(OUT)/gplace.odb: $(OUT)/gplace.stamp
-	$(call run_stage,gplace,$(OPENROAD_RUN) flow/global_place.tcl)
+	$(call run_stage,gplace,$(OPENROAD_RUN) $(GPLACE_TCL))
 
 $(OUT)/stitch.stamp: $(OUT)/gplace.odb $(STITCH_TCL) $(COMMON_TCL) $(SDC_SHIFT) FORCE
 	$(stamp)

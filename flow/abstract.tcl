@@ -28,8 +28,21 @@ if {$view ne "lef"} {
 read_db $out/$::env(VIEW_SOURCE).odb
 
 # abstract
+# The lane's ports are single bits with bracketed names, which the writers escape. Unescaped, they
+# are the bits of the buses that the top's netlist connects.
+proc unescaped {file} {
+  set channel [open $file]
+  set text [string map {{\[} {[} {\]} {]}} [read $channel]]
+  close $channel
+  file delete $file
+  return $text
+}
+
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef.raw
+  set channel [open $views/$design.lef w]
+  puts -nonewline $channel [unescaped $views/$design.lef.raw]
+  close $channel
   exit
 }
 
@@ -51,4 +64,50 @@ read_sdc $views/$design.views.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib.raw
+
+# buses
+# The model lists each bit as a pin of its own and the supplies as inputs. Bits are gathered into
+# buses, so that the top's netlist links to them, and the supplies are left to the LEF.
+set widths [dict create]
+set buses [dict create]
+set kept {}
+set group ""
+foreach line [split [unescaped $views/${design}_$view.lib.raw] "\n"] {
+  if {$group eq "" && [regexp {^    pin\("(\w+)\[(\d+)\]"\) \{$} $line -> group bit]} {
+    if {![dict exists $widths $group] || $bit >= [dict get $widths $group]} {
+      dict set widths $group [expr {$bit + 1}]
+    }
+  } elseif {$group eq "" && [regexp {^    pin\("(VDD|VSS)"\) \{$} $line]} {
+    set group supply
+  }
+  if {$group eq ""} {
+    lappend kept $line
+    continue
+  }
+  if {$group ne "supply"} {
+    dict lappend buses $group "  $line"
+  }
+  if {$line eq "    \}"} {
+    set group ""
+  }
+}
+
+set types {}
+set groups {}
+dict for {name width} $widths {
+  lappend types "  type (${name}_bus) {" "    base_type : array;" "    data_type : bit;" \
+    "    bit_width : $width;" "    bit_from : [expr {$width - 1}];" "    bit_to : 0;" "    downto : true;" "  }"
+  set members [dict get $buses $name]
+  regexp {direction : (\w+);} [join $members] -> direction
+  lappend groups "    bus($name) {" "      bus_type : ${name}_bus;" "      direction : $direction;" \
+    {*}$members "    }"
+}
+set cell_start [lsearch -glob $kept "  cell (*"]
+set cell_end [lsearch -exact -all $kept "  \}"]
+set cell_end [lindex $cell_end end]
+set kept [linsert $kept $cell_end {*}$groups]
+set kept [linsert $kept $cell_start {*}$types]
+set channel [open $views/${design}_$view.lib w]
+puts -nonewline $channel [join $kept "\n"]
+close $channel

@@ -32,14 +32,18 @@ foreach pattern $::env(DONT_USE) {
   lappend dont_use_args -dont_use $pattern
 }
 
-# elaborate
-read_slang -D SYNTHESIS --top $design {*}$::env(RTL_FILES)
-
 # hardened blocks
-# The blocks are emptied after elaboration, so their instances stay as cells with ports only.
+# read_slang flattens what it elaborates, so each block is elaborated alone and emptied. The top
+# is then read without the block's own file and finds it as a cell with ports only.
+set rtl_files $::env(RTL_FILES)
 foreach block $::env(BLOCKS) {
+  read_slang -D SYNTHESIS --top $block {*}$rtl_files
   blackbox $block
+  set rtl_files [lsearch -all -inline -not $rtl_files */$block.sv]
 }
+
+# elaborate
+read_slang -D SYNTHESIS --top $design {*}$rtl_files
 hierarchy -check -top $design
 
 # generic synthesis

@@ -1,0 +1,50 @@
+source flow/setup.tcl
+source flow/report.tcl
+load_checkpoint floorplan
+
+# supplies
+# The lanes' supply pins carry the same names, so one rule each joins cells and lanes.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis. These are the
+# extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# core grid
+# M1 and M2 follow the rows of the columns and the band, with M5 and M6 straps as in the lane.
+# The M7 straps run over the lanes as well and land on their M6 pins. M8 and M9 form the mesh
+# that the bumps feed, every 50 um for each rail on M9.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $::env(PDN_M7_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch $::env(PDN_M8_PITCH) -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch $::env(PDN_M9_PITCH) -offset 12.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays break the deck's cut spacing above M6 (V6 and V8).
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# lane grid
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $::env(BLOCKS) \
+  -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)]
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# every supply pin on the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+report_stage pdn
+write_checkpoint pdn
