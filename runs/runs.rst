@@ -28,3 +28,13 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      -
      - 3,181.5
      - lane-01-first-placement.rst
+   * - top-01
+     - ``mariestad_hj``
+     - detailed placement
+     - -462 (-3,000 with ``scan_en`` free)
+     - -8.0
+     -
+     -
+     -
+     - 9,475.3
+     - top-01-first-placement.rst
