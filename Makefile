@@ -136,3 +136,7 @@ clean-level:
 	rm -rf $(OUT)
 
 FORCE:
+
+# CI's checks of a placed database: unconstrained endpoints, unmatched names, macros, supplies
+check-placed:
+	CHECK_DB=$(OUT)/placed.odb $(OPENROAD_RUN) scripts/check_placed.tcl

@@ -17,5 +17,8 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_stage placed
+# repair buffers need their supplies
+global_connect
+
 write_checkpoint placed
 write_verilog $out/placed.v

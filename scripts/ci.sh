@@ -89,6 +89,7 @@ step top-bench signoff_checked top-bench signoff/mariestad_hj.toml --only "$benc
 
 # lane flow through placement
 step lane-place make LEVEL=hj_lane place
+step lane-checks make LEVEL=hj_lane -o build/hj_lane/placed.odb check-placed
 
 # constraints on the placed lane and the synthesized top
 step lane-early signoff_checked lane-early signoff/hj_lane.toml --early "$LANE_PLACED"
