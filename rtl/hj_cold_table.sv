@@ -1,10 +1,9 @@
 // Cold table: four slot SRAMs with their valid bits, insert and lookup
 //
-// The head of the cold queue is issued to the SRAMs when the match register has room for it.
-// An insert takes the lowest free slot of its bucket, and the valid bits change on the same
-// edge, so the next insert to that bucket already sees the slot taken. A probe reads all four
-// slots, and one cycle later each valid slot whose key matches becomes a pending result in the
-// match register, which hands out one result per grant.
+// The head of the cold queue issues when the match register has room for it. A probe reads all
+// four slots at issue, and in the next cycle each valid slot whose key matches becomes a pending
+// result in the match register. An insert instead picks the lowest free slot of its bucket in the
+// cycle after issue, writes that SRAM at the end of it, and sets the valid bit one cycle later.
 module hj_cold_table
   import hj_pkg::*;
 (
@@ -44,38 +43,53 @@ module hj_cold_table
   localparam logic [1:0] KIND_HOT_SPILL = 2'd3;
 
   logic [BUCKETS-1:0][SLOTS-1:0] bucket_valid;
-  logic [SLOTS-1:0]              head_slots;
-  logic [SLOTS-1:0]              free_slot;
-  logic                          bucket_full;
+  logic                          clear_pending;
 
   logic                          head_insert;
   logic                          head_probe;
   logic                          head_spill;
   logic                          room;
   logic                          issue;
-  logic                          store;
-
-  logic [SLOTS-1:0]              sram_enable;
-  logic [SLOTS-1:0][63:0]        sram_read;
+  logic                          read_issue;
 
   logic                          read_valid;
-  logic [1:0]                    read_kind;
-  logic [SLOTS-1:0]              read_slots;
-  logic [31:0]                   read_key;
-  logic [31:0]                   read_row;
+  logic                          decide_valid;
+  logic                          stage_valid;
+  logic [2:0]                    stage_op;
+  logic [7:0]                    stage_bucket;
+  logic [31:0]                   stage_key;
+  logic [31:0]                   stage_row;
+  logic [SLOTS-1:0]              stage_slots;
+
+  logic                          write_match;
+  logic [SLOTS-1:0]              decide_slots;
+  logic [SLOTS-1:0]              free_slot;
+  logic                          bucket_full;
+
+  logic                          write_valid;
+  logic [7:0]                    write_bucket;
+  logic [SLOTS-1:0]              write_slot;
+
+  logic [SLOTS-1:0]              sram_enable;
+  logic [7:0]                    sram_address;
+  logic [SLOTS-1:0][63:0]        sram_read;
+
+  logic                          stage_probe;
   logic [SLOTS-1:0]              read_hits;
-  logic [SLOTS-1:0]              read_pending;
   logic [SLOTS-1:0][31:0]        read_rows;
+  logic [1:0]                    stage_kind;
+  logic [SLOTS-1:0]              stage_pending;
 
   logic [1:0]                    match_kind [MATCH_DEPTH];
   logic [SLOTS-1:0]              match_pending [MATCH_DEPTH];
   logic [SLOTS-1:0][31:0]        match_rows [MATCH_DEPTH];
   logic [31:0]                   match_key [MATCH_DEPTH];
   logic [31:0]                   match_row [MATCH_DEPTH];
-  logic                          match_read_pointer;
-  logic                          match_write_pointer;
   logic [1:0]                    match_count;
   logic [1:0]                    reserved;
+  logic                          front_shift;
+  logic                          front_load;
+  logic                          back_load;
 
   logic [1:0]                    front_kind;
   logic [SLOTS-1:0]              front_pending;
@@ -84,6 +98,8 @@ module hj_cold_table
   logic                          front_probe;
   logic                          match_pop;
 
+  logic [31:0]                   count_carry;
+
   // operation decode
   assign head_insert = head_valid & (head_op == OP_COLD_INSERT);
   assign head_probe = head_valid & (head_op == OP_COLD_PROBE);
@@ -91,127 +107,172 @@ module hj_cold_table
 
   // Every issued operation holds a match register entry from issue until its last result is
   // granted. Counting the entry that leaves in this cycle keeps one operation per cycle going.
-  assign reserved = {1'b0, read_valid} + match_count;
+  assign reserved = {1'b0, stage_valid} + match_count;
   assign room = (reserved != 2'd2) | match_pop;
-  assign issue = (head_insert | head_probe | head_spill) & room;
+
+  // A probe waits while an insert writes its slot, because both need the SRAMs in that cycle.
+  assign read_issue = head_probe & ~decide_valid & room;
+  assign issue = ((head_insert | head_spill) & room) | read_issue;
   assign head_pop = issue;
 
-  // lowest free slot
-  assign head_slots = bucket_valid[head_bucket];
-  assign free_slot = ~head_slots & (head_slots + 1'b1);
-  assign bucket_full = &head_slots;
-  assign store = issue & head_insert & ~bucket_full;
+  // issue stage
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      read_valid <= 1'b0;
+      decide_valid <= 1'b0;
+    end else begin
+      read_valid <= read_issue | (head_spill & room);
+      decide_valid <= head_insert & room;
+    end
+  end
+
+  // The stage registers load in every cycle, because they are used only in the cycle after
+  // an issue. That keeps the issue decision off their enables.
+  always_ff @(posedge clk) begin
+    stage_op <= head_op;
+    stage_bucket <= head_bucket;
+    stage_key <= head_key;
+    stage_row <= head_row;
+  end
+
+  assign stage_valid = read_valid | decide_valid;
+
+  // valid bits of the staged bucket
+  assign stage_slots = bucket_valid[stage_bucket];
+
+  // lowest free slot, with the slot still being written
+  assign write_match = write_valid & (write_bucket == stage_bucket);
+  assign decide_slots = stage_slots | (write_match ? write_slot : '0);
+  assign free_slot = ~decide_slots & (decide_slots + 1'b1);
+  assign bucket_full = &decide_slots;
+
+  // write stage
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= decide_valid & ~bucket_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_bucket <= stage_bucket;
+    write_slot <= free_slot;
+  end
+
+  // A clear is applied one cycle late to keep it off the valid bits' timing. The table then
+  // reports busy, and an operation issued after it reads the valid bits only after that cycle.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= clear;
+    end
+  end
 
   // valid bits
   for (genvar bucket = 0; bucket < BUCKETS; bucket++) begin : g_bucket
     always_ff @(posedge clk) begin
-      if (core_rst | clear) begin
+      if (core_rst | clear_pending) begin
         bucket_valid[bucket] <= '0;
-      end else if (store & (head_bucket == bucket)) begin
-        bucket_valid[bucket] <= bucket_valid[bucket] | free_slot;
+      end else if (write_valid & (write_bucket == bucket)) begin
+        bucket_valid[bucket] <= bucket_valid[bucket] | write_slot;
       end
     end
   end
 
   // slot SRAMs
+  assign sram_address = decide_valid ? stage_bucket : head_bucket;
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    assign sram_enable[slot] = (issue & head_probe) | (store & free_slot[slot]);
+    assign sram_enable[slot] = read_issue | (decide_valid & free_slot[slot]);
 
     hj_sram u_sram (
       .clk        (clk),
       .enable     (sram_enable[slot]),
-      .write      (head_insert),
-      .address    (head_bucket),
-      .write_data ({head_row, head_key}),
+      .write      (decide_valid),
+      .address    (sram_address),
+      .write_data ({stage_row, stage_key}),
       .read_data  (sram_read[slot])
     );
   end
 
-  // read stage
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= issue;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_slots <= head_slots;
-      read_key <= head_key;
-      read_row <= head_row;
-      if (head_probe) begin
-        read_kind <= KIND_PROBE;
-      end else if (head_spill) begin
-        read_kind <= KIND_HOT_SPILL;
-      end else if (bucket_full) begin
-        read_kind <= KIND_COLD_SPILL;
-      end else begin
-        read_kind <= KIND_NONE;
-      end
-    end
-  end
-
   // key compare
+  assign stage_probe = (stage_op == OP_COLD_PROBE);
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_compare
-    assign read_hits[slot] = read_slots[slot] & (sram_read[slot][31:0] == read_key);
+    assign read_hits[slot] = stage_slots[slot] & (sram_read[slot][31:0] == stage_key);
     assign read_rows[slot] = sram_read[slot][63:32];
   end
 
+  // what the staged operation leaves
   always_comb begin
-    case (read_kind)
-      KIND_PROBE: read_pending = read_hits;
-      KIND_NONE: read_pending = '0;
-      default: read_pending = 4'b0001;
-    endcase
-  end
-
-  // match register entries
-  for (genvar entry = 0; entry < MATCH_DEPTH; entry++) begin : g_match
-    always_ff @(posedge clk) begin
-      if (read_valid & (match_write_pointer == entry)) begin
-        match_kind[entry] <= read_kind;
-        match_key[entry] <= read_key;
-        match_row[entry] <= read_row;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (read_valid & (match_write_pointer == entry) & (read_kind == KIND_PROBE)) begin
-        match_rows[entry] <= read_rows;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (read_valid & (match_write_pointer == entry)) begin
-        match_pending[entry] <= read_pending;
-      end else if (result_grant & (match_read_pointer == entry)) begin
-        match_pending[entry] <= front_pending & ~front_lowest;
-      end
+    if (decide_valid) begin
+      stage_kind = bucket_full ? KIND_COLD_SPILL : KIND_NONE;
+      stage_pending = {3'b000, bucket_full};
+    end else if (stage_probe) begin
+      stage_kind = KIND_PROBE;
+      stage_pending = read_hits;
+    end else begin
+      stage_kind = KIND_HOT_SPILL;
+      stage_pending = 4'b0001;
     end
   end
 
-  // match register order
+  // The oldest entry always stands in entry 0, and entry 1 moves up when entry 0 leaves. The
+  // results then come straight from registers, without a read pointer's multiplexer.
+  assign front_shift = match_pop & (match_count == 2'd2);
+  assign front_load = stage_valid & ((match_count == 2'd0) | ((match_count == 2'd1) & match_pop));
+  assign back_load = stage_valid & ~front_load;
+
+  // oldest entry
+  always_ff @(posedge clk) begin
+    if (front_shift) begin
+      match_kind[0] <= match_kind[1];
+      match_key[0] <= match_key[1];
+      match_row[0] <= match_row[1];
+      match_rows[0] <= match_rows[1];
+    end else if (front_load) begin
+      match_kind[0] <= stage_kind;
+      match_key[0] <= stage_key;
+      match_row[0] <= stage_row;
+      match_rows[0] <= read_rows;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_shift) begin
+      match_pending[0] <= match_pending[1];
+    end else if (front_load) begin
+      match_pending[0] <= stage_pending;
+    end else if (result_grant) begin
+      match_pending[0] <= front_pending & ~front_lowest;
+    end
+  end
+
+  // next entry
+  always_ff @(posedge clk) begin
+    if (back_load) begin
+      match_kind[1] <= stage_kind;
+      match_key[1] <= stage_key;
+      match_row[1] <= stage_row;
+      match_rows[1] <= read_rows;
+      match_pending[1] <= stage_pending;
+    end
+  end
+
+  // entry count
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      match_read_pointer <= 1'b0;
-      match_write_pointer <= 1'b0;
       match_count <= 2'd0;
     end else begin
-      if (read_valid) begin
-        match_write_pointer <= ~match_write_pointer;
-      end
-      if (match_pop) begin
-        match_read_pointer <= ~match_read_pointer;
-      end
-      match_count <= match_count + {1'b0, read_valid} - {1'b0, match_pop};
+      match_count <= match_count + {1'b0, stage_valid} - {1'b0, match_pop};
     end
   end
 
   // oldest entry and its lowest pending slot
-  assign front_kind = match_kind[match_read_pointer];
-  assign front_pending = match_pending[match_read_pointer];
+  assign front_kind = match_kind[0];
+  assign front_pending = match_pending[0];
   assign front_lowest = front_pending & (~front_pending + 1'b1);
   assign front_probe = (front_kind == KIND_PROBE);
 
@@ -225,13 +286,13 @@ module hj_cold_table
   end
 
   assign match_pop = (match_count != 2'd0) & ((front_pending == '0) | (result_grant & (front_pending == front_lowest)));
-  assign idle = ~read_valid & (match_count == 2'd0);
+  assign idle = ~stage_valid & ~write_valid & ~clear_pending & (match_count == 2'd0);
 
   // result
   assign result_request = (match_count != 2'd0) & (front_pending != '0);
-  assign result_key = match_key[match_read_pointer];
-  assign result_build_row = front_probe ? match_rows[match_read_pointer][front_slot] : match_row[match_read_pointer];
-  assign result_probe_row = front_probe ? match_row[match_read_pointer] : 32'd0;
+  assign result_key = match_key[0];
+  assign result_build_row = front_probe ? match_rows[0][front_slot] : match_row[0];
+  assign result_probe_row = front_probe ? match_row[0] : 32'd0;
 
   always_comb begin
     case (front_kind)
@@ -242,11 +303,19 @@ module hj_cold_table
   end
 
   // stored tuples
+  // Each bit takes its carry from a reduction of the bits below it, so the increment is a
+  // shallow tree and not a ripple chain.
+  assign count_carry[0] = 1'b1;
+
+  for (genvar bit_index = 1; bit_index < 32; bit_index++) begin : g_count
+    assign count_carry[bit_index] = &count_inserts[bit_index-1:0];
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       count_inserts <= '0;
-    end else if (store) begin
-      count_inserts <= count_inserts + 1'b1;
+    end else if (write_valid) begin
+      count_inserts <= count_inserts ^ count_carry;
     end
   end
 

@@ -52,6 +52,12 @@ module hj_hot_table
   logic                 start_probe;
   logic                 first_read;
 
+  logic                 setup_pending;
+  logic                 clear_pending;
+  logic [HOT_INDEX_BITS-1:0] setup_index;
+  logic [7:0]           setup_base;
+  logic                 hold;
+
   logic                 sram_enable;
   logic [7:0]           sram_address;
   logic [63:0]          sram_read;
@@ -63,9 +69,10 @@ module hj_hot_table
   logic [31:0]          buffer_key [BUFFER_DEPTH];
   logic [31:0]          buffer_build_row [BUFFER_DEPTH];
   logic [31:0]          buffer_probe_row [BUFFER_DEPTH];
-  logic                 buffer_read_pointer;
-  logic                 buffer_write_pointer;
   logic [1:0]           buffer_count;
+  logic                 front_shift;
+  logic                 front_load;
+  logic                 back_load;
 
   // run of the head key
   assign head_base = run_base[head_index];
@@ -76,10 +83,29 @@ module hj_hot_table
   assign reserved = {1'b0, read_valid} + buffer_count;
   assign room = (reserved != 2'd2) | result_grant;
 
+  // A run setup or a clear is applied one cycle late to keep it off the run pointers' timing.
+  // The reader holds for that cycle, so the next operation sees the new pointers.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      setup_pending <= 1'b0;
+      clear_pending <= 1'b0;
+    end else begin
+      setup_pending <= run_setup;
+      clear_pending <= clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    setup_index <= head_index;
+    setup_base <= head_row[7:0];
+  end
+
+  assign hold = setup_pending | clear_pending;
+
   // issue
   assign reader_issue = reader_active & room;
-  assign start_insert = ~reader_active & head_valid & (head_op == OP_HOT_INSERT);
-  assign start_probe = ~reader_active & head_valid & (head_op == OP_HOT_PROBE) & (room | (head_fill == '0));
+  assign start_insert = ~reader_active & ~hold & head_valid & (head_op == OP_HOT_INSERT);
+  assign start_probe = ~reader_active & ~hold & head_valid & (head_op == OP_HOT_PROBE) & (room | (head_fill == '0));
   assign first_read = start_probe & (head_fill != '0);
   assign head_pop = start_insert | start_probe;
 
@@ -110,15 +136,15 @@ module hj_hot_table
     always_ff @(posedge clk) begin
       if (core_rst) begin
         run_base[key] <= '0;
-      end else if (run_setup & (head_index == key)) begin
-        run_base[key] <= head_row[7:0];
+      end else if (setup_pending & (setup_index == key)) begin
+        run_base[key] <= setup_base;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (core_rst | clear) begin
+      if (core_rst | clear_pending) begin
         run_fill[key] <= '0;
-      end else if (run_setup & (head_index == key)) begin
+      end else if (setup_pending & (setup_index == key)) begin
         run_fill[key] <= '0;
       end else if (start_insert & (head_index == key)) begin
         run_fill[key] <= run_fill[key] + 1'b1;
@@ -137,8 +163,10 @@ module hj_hot_table
     end
   end
 
+  // While the reader is idle its registers follow the queue head, so a first read needs no
+  // enable of its own and the head's decode stays off their timing.
   always_ff @(posedge clk) begin
-    if (first_read) begin
+    if (~reader_active) begin
       reader_address <= head_base + 1'b1;
       reader_remaining <= head_fill - 1'b1;
       reader_key <= head_key;
@@ -158,49 +186,58 @@ module hj_hot_table
     end
   end
 
+  // used only in the cycle after a read, so loaded in every cycle
   always_ff @(posedge clk) begin
-    if (first_read) begin
-      read_key <= head_key;
-      read_row <= head_row;
-    end else if (reader_issue) begin
+    if (reader_active) begin
       read_key <= reader_key;
       read_row <= reader_row;
+    end else begin
+      read_key <= head_key;
+      read_row <= head_row;
     end
   end
 
   // result buffer
-  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_buffer
-    always_ff @(posedge clk) begin
-      if (read_valid & (buffer_write_pointer == entry)) begin
-        buffer_key[entry] <= read_key;
-        buffer_build_row[entry] <= sram_read[63:32];
-        buffer_probe_row[entry] <= read_row;
-      end
+  // The oldest result always stands in entry 0, and entry 1 moves up when entry 0 is granted.
+  // The results then come straight from registers, without a read pointer's multiplexer.
+  assign front_shift = result_grant & (buffer_count == 2'd2);
+  assign front_load = read_valid & ((buffer_count == 2'd0) | ((buffer_count == 2'd1) & result_grant));
+  assign back_load = read_valid & ~front_load;
+
+  always_ff @(posedge clk) begin
+    if (front_shift) begin
+      buffer_key[0] <= buffer_key[1];
+      buffer_build_row[0] <= buffer_build_row[1];
+      buffer_probe_row[0] <= buffer_probe_row[1];
+    end else if (front_load) begin
+      buffer_key[0] <= read_key;
+      buffer_build_row[0] <= sram_read[63:32];
+      buffer_probe_row[0] <= read_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (back_load) begin
+      buffer_key[1] <= read_key;
+      buffer_build_row[1] <= sram_read[63:32];
+      buffer_probe_row[1] <= read_row;
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      buffer_read_pointer <= 1'b0;
-      buffer_write_pointer <= 1'b0;
       buffer_count <= 2'd0;
     end else begin
-      if (read_valid) begin
-        buffer_write_pointer <= ~buffer_write_pointer;
-      end
-      if (result_grant) begin
-        buffer_read_pointer <= ~buffer_read_pointer;
-      end
       buffer_count <= buffer_count + {1'b0, read_valid} - {1'b0, result_grant};
     end
   end
 
-  assign idle = ~reader_active & ~read_valid & (buffer_count == 2'd0);
+  assign idle = ~reader_active & ~read_valid & ~hold & (buffer_count == 2'd0);
 
   // result
   assign result_request = (buffer_count != 2'd0);
-  assign result_key = buffer_key[buffer_read_pointer];
-  assign result_build_row = buffer_build_row[buffer_read_pointer];
-  assign result_probe_row = buffer_probe_row[buffer_read_pointer];
+  assign result_key = buffer_key[0];
+  assign result_build_row = buffer_build_row[0];
+  assign result_probe_row = buffer_probe_row[0];
 
 endmodule

@@ -48,6 +48,7 @@ module hj_lane_output
 
   logic                    hot_turn;
   logic                    write;
+  logic                    cold_first;
   logic [2:0]              write_kind;
   logic [31:0]             write_key;
   logic [31:0]             write_build_row;
@@ -82,23 +83,34 @@ module hj_lane_output
 
   // queue write
   assign write = cold_grant | hot_grant | end_write;
+  assign cold_first = cold_request & ~(hot_request & hot_turn);
+
+  // The fields follow the requests and not the grants, and are written into the free entry in
+  // every cycle with space. Only the kind and the pointers wait for the write itself. An end
+  // marker is written only while neither table requests, so its fields come out zero.
+  always_comb begin
+    if (cold_first) begin
+      write_key = cold_key;
+      write_build_row = cold_build_row;
+      write_probe_row = cold_probe_row;
+    end else if (hot_request) begin
+      write_key = hot_key;
+      write_build_row = hot_build_row;
+      write_probe_row = hot_probe_row;
+    end else begin
+      write_key = '0;
+      write_build_row = '0;
+      write_probe_row = '0;
+    end
+  end
 
   always_comb begin
     if (end_write) begin
       write_kind = RES_END;
-      write_key = '0;
-      write_build_row = '0;
-      write_probe_row = '0;
     end else if (cold_grant) begin
       write_kind = cold_kind;
-      write_key = cold_key;
-      write_build_row = cold_build_row;
-      write_probe_row = cold_probe_row;
     end else begin
       write_kind = RES_HOT_MATCH;
-      write_key = hot_key;
-      write_build_row = hot_build_row;
-      write_probe_row = hot_probe_row;
     end
   end
 
@@ -106,6 +118,11 @@ module hj_lane_output
   always_ff @(posedge clk) begin
     if (write) begin
       queue_kind[write_pointer] <= write_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_space) begin
       queue_key[write_pointer] <= write_key;
       queue_build_row[write_pointer] <= write_build_row;
       queue_probe_row[write_pointer] <= write_probe_row;

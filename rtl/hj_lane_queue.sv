@@ -31,9 +31,11 @@ module hj_lane_queue #(
   assign push = arrive_valid & ~(pop & ~stored);
   assign take = pop & stored;
 
-  // entries
+  // An arrival is written even when it is taken at once, so the entries' enables come from the
+  // port register alone. The entry at the write pointer is free, because credits never let an
+  // arrival meet a full queue.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (arrive_valid) begin
       entries[write_pointer] <= arrive_data;
     end
   end
