@@ -28,6 +28,16 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      -
      - 3,181.5
      - lane-01-first-placement.rst
+   * - lane-02
+     - ``hj_lane``
+     - detailed placement
+     - -38.7
+     - -0.12
+     -
+     -
+     -
+     - 3,009.4
+     - lane-02-insert-split.rst
    * - top-01
      - ``mariestad_hj``
      - detailed placement
