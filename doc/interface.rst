@@ -145,7 +145,7 @@ Tuples and results
 A tuple is ``{row[31:0], key[31:0]}``, with the key in the low half. A tuple in an ingress beat is
 present when its eight ``in_tkeep`` bits are all high and absent when they are all low. Any other
 pattern makes the tuple malformed. It is dropped, and the beat counts once in ``TKEEP_ERRORS``
-however many of its tuples are malformed. Absent and malformed tuples take no part in the pass.
+however many of its tuples are malformed, in a pass of any type. Absent and malformed tuples take no part in the pass.
 Tuples of a pass are taken in order of beats, and within a beat from tuple 0 to tuple 3.
 
 A result slot holds:
@@ -251,8 +251,9 @@ A key that occurs more than ``N / SKETCH_ENTRIES`` times in a pass of ``N`` keys
 be in the sketch at the end of the pass, with ``count - error`` no more than its true count and
 ``count`` no less. A sketch pass holds at most 1,048,575 keys.
 
-At the end of the pass the hot set is frozen. An entry qualifies when ``count - error`` is at least
-``HOT_MIN`` (a ring register, 2 after reset). Qualifying entries are ranked by ``count - error``,
+At the end of the pass the hot set is frozen. An entry qualifies when its count is above zero and
+``count - error`` is at least ``HOT_MIN`` (a ring register, 2 after reset), so an empty entry never
+qualifies, even with ``HOT_MIN`` at 0. Qualifying entries are ranked by ``count - error``,
 highest first, and among equals by lower entry number. Hot keys are taken in rank order, at most
 ``HOT_KEYS`` of them, and key ``h`` (0 for the first) gets a run in the hot table with
 
@@ -260,7 +261,14 @@ highest first, and among equals by lower entry number. Hot keys are taken in ran
 * length ``len(h) = min(count, 256 - b(h))``.
 
 Taking stops when ``HOT_KEYS`` keys are taken, no qualifying entry is left, or the hot table is full
-(``b(h) = 256``). The same key can't appear in two entries, so hot keys are distinct.
+(``b(h) = 256``). The same key can't appear in two entries, so hot keys are distinct. A key above the
+guarantee is therefore always in the sketch, but it becomes hot only while there is room: with
+heavy keys of 200, 150 and 130 copies, the first gets a run of 200, the second a run of 56 and the
+third stays cold.
+
+The freeze clears every table and replaces the hot set, even for an empty sketch pass, which
+leaves the hot set empty. The ``HOT_MIN`` in force when a pass starts applies to the whole pass and
+its freeze.
 
 Build
 -----
@@ -279,7 +287,8 @@ Probe
 -----
 
 A probe whose key is in the hot set is a hot probe. It returns one hot match for each tuple in its
-key's run, in run order. Any lane can serve it, so the lane field of a hot result is free. A cold
+key's run, in run order. Any lane can serve it, so the lane field of a hot result is free, as it is for a hot spill. A cold
+spill carries its owner lane. A cold
 probe goes to its owner lane, reads its bucket, and returns one cold match for each full slot
 whose key equals the probe key, in slot order. A match carries the key, the build row ID and the
 probe row ID.

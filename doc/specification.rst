@@ -61,10 +61,12 @@ the heavy keys first: every key above 125 copies is kept, and its ``count - erro
 copies after its last insertion.
 
 At the freeze an entry qualifies if ``count - error`` reaches ``HOT_MIN``. The qualifying entries
-are ranked by ``count - error`` and the first ``HOT_KEYS`` become hot. Each hot key gets a run of
-``min(count, 256 - base)`` entries, in rank order from base 0, so the run holds every copy that
-the sketch could have counted, up to the size of the hot table. Build tuples of a hot key beyond
-its run are returned as hot spills.
+are ranked by ``count - error`` and taken in that order, at most ``HOT_KEYS`` of them and only while
+the hot table has room. Each hot key gets a run of ``min(count, 256 - base)`` entries, in rank order
+from base 0, so the run holds every copy that the sketch could have counted, up to the size of the
+hot table. Build tuples of a hot key beyond its run are returned as hot spills. So every key above
+the guarantee is held by the sketch, and the heaviest of them become hot until the hot table is
+full.
 
 The match-and-increment is a one-cycle loop, so that a key repeated on every cycle never stalls.
 The 32-bit compare of the next key against every entry runs one stage ahead and is corrected for
@@ -74,9 +76,12 @@ encoder picks the entry to replace. The array is placed as a compact, roughly sq
 this loop crosses it.
 
 ``HOT_KEYS`` is the parameter that moves area most. It sets the sketch, the top's compare array
-(four keys against every hot key in one stage) and the run pointers in every lane. It is planned at
-16 and accepted from 8 to 32, and it is set from the first synthesis to bring the engine nearest
-185,000 cells.
+(four keys against every hot key in one stage) and the run pointers in every lane. It was planned at
+16 and is accepted from 8 to 32. The first synthesis at 16 gave 69,324 cells at the top alone, most
+of them in the sketch's 64 entries, which with eight lanes of about 19,200 made about 223,000 cells.
+At 8 the same RTL gave 43,388 cells at the top and 17,717 in each lane, 185,124 in all, so
+``HOT_KEYS`` is set to 8 and ``SKETCH_ENTRIES`` is 32. The guarantee is then ``N / 32``: a sketch
+pass of 4,000 keys keeps every key of more than 125 copies.
 
 Pipeline and cold-probe latency
 -------------------------------
