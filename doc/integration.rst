@@ -9,7 +9,9 @@ the port list in the interface description.
 Views
 -----
 
-``make`` builds the hand-off views of each level under ``build/``:
+The flow writes the hand-off views of each level under ``build/``. The lane's LEF and Liberty are
+written by ``make LEVEL=hj_lane views``. The final netlists, GDS and SPEF come from the routing and
+final stages, which the README's table of results says have run or not.
 
 .. list-table::
    :header-rows: 1
