@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Holds the placed lane and the flow's settings to the floorplan and scan targets of the specification."""
+"""Holds a placed level and the flow's settings to the floorplan and scan targets of the specification."""
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -16,6 +17,17 @@ ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
 SRAM_MASTER = "fakeram_256x64"
 SRAM_COUNT = 5
 MAX_CHAIN = 1500
+MAX_SLVT = 35.0
+
+# top
+LANE_MASTER = "hj_lane"
+NORTH_ROW = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
+SOUTH_ROW = ["u_lane4", "u_lane5", "u_lane6", "u_lane7"]
+MAX_CHANNEL = 12.0
+TOP_ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+POWER_LAYERS = ["M8", "M9"]
+PORT_EDGES = [("west", ["in_*"]), ("east", ["out_*"]),
+              ("south", ["ring_*", "scan_*", "clk", "rst_n", "ring_clk", "ring_rst_n", "scan_en"])]
 
 # The database is dumped as plain lines, one object each, and judged here.
 DUMP_TCL = r"""
@@ -25,6 +37,7 @@ set out [open $::env(CHECK_DUMP) w]
 proc um {value} { return [ord::dbu_to_microns $value] }
 proc box {rect} { return "[um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]" }
 
+puts $out "TOP [$block getName]"
 puts $out "DIE [box [$block getDieArea]]"
 puts $out "CORE [box [$block getCoreArea]]"
 foreach row [$block getRows] {
@@ -92,6 +105,23 @@ foreach net [$block getNets] {
   }
   puts $out [list WIRE [$net getName] {*}[dict keys $layers]]
 }
+
+# layers of special wires, the power grid's straps and vias
+foreach net [$block getNets] {
+  set layers {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        dict set layers [[$shape getTechLayer] getName] 1
+      } elseif {[set via [$shape getTechVia]] ne "NULL" || [set via [$shape getBlockVia]] ne "NULL"} {
+        dict set layers [[$via getTopLayer] getName] 1
+      }
+    }
+  }
+  if {[dict size $layers]} {
+    puts $out [list SWIRE [$net getName] [$net getSigType] {*}[dict keys $layers]]
+  }
+}
 close $out
 """
 
@@ -117,7 +147,7 @@ def dump_database(odb):
                                 env=environment, capture_output=True, text=True, timeout=600)
         if result.returncode != 0 or not os.path.exists(dump):
             raise RuntimeError("openroad could not read %s: %s" % (odb, result.stderr.strip()[-300:]))
-        return [line.split(" ") if not line.startswith(("INST", "ITERM", "PORT", "HALO", "MACROPIN", "WIRE"))
+        return [line.split(" ") if not line.startswith(("INST", "ITERM", "PORT", "HALO", "MACROPIN", "WIRE", "SWIRE"))
                 else tcl_words(line) for line in open(dump).read().splitlines()]
 
 
@@ -146,12 +176,11 @@ class Report:
             self.skipped.append(name)
 
 
-def check(odb, settings_path, tolerance):
+def check(odb, settings_path, tolerance, level=None):
     report = Report()
-    if not os.path.exists(settings_path):
+    if settings_path and not os.path.exists(settings_path):
         report.line("FAIL", "settings", "%s does not exist" % settings_path)
         return report
-    settings = read_settings(settings_path)
     if not os.path.exists(odb):
         report.line("FAIL", "database", "%s does not exist" % odb)
         return report
@@ -161,12 +190,14 @@ def check(odb, settings_path, tolerance):
         report.line("FAIL", "database", str(error))
         return report
 
-    die = core = None
+    top = die = core = None
     rows, blockages, insts, iterms, ports, shapes, wires = [], [], {}, [], {}, [], {}
-    halos, macro_pins = {}, {}
+    halos, macro_pins, special_wires = {}, {}, {}
     for record in records:
         kind = record[0]
-        if kind == "DIE":
+        if kind == "TOP":
+            top = record[1]
+        elif kind == "DIE":
             die = [float(value) for value in record[1:5]]
         elif kind == "CORE":
             core = [float(value) for value in record[1:5]]
@@ -191,8 +222,29 @@ def check(odb, settings_path, tolerance):
             shapes.append((record[1], record[2], [float(value) for value in record[3:7]]))
         elif kind == "WIRE":
             wires[record[1]] = record[2:]
+        elif kind == "SWIRE":
+            special_wires[record[1]] = (record[2], record[3:])
     if die is None or core is None or not insts:
         report.line("FAIL", "database", "%s holds no floorplan" % odb)
+        return report
+
+    # level
+    # The level comes from the database's top cell, and the settings from that level's file.
+    if level and level != top:
+        report.line("FAIL", "level", "%s holds %s, not %s" % (odb, top, level))
+        return report
+    if top not in ("hj_lane", "mariestad_hj"):
+        report.line("FAIL", "level", "%s holds %s, which has no floorplan targets here" % (odb, top))
+        return report
+    settings_path = settings_path or "flow/%s.mk" % top
+    if not os.path.exists(settings_path):
+        report.line("FAIL", "settings", "%s does not exist" % settings_path)
+        return report
+    settings = read_settings(settings_path)
+    report.line("INFO", "level", "%s from %s, settings %s" % (top, odb, settings_path))
+    if top == "mariestad_hj":
+        check_top(report, settings, settings_path, die, core, insts, macro_pins, ports, shapes, wires,
+                  special_wires)
         return report
 
     # utilization
@@ -215,6 +267,8 @@ def check(odb, settings_path, tolerance):
     verdict = "PASS" if abs(ratio - ASPECT) <= ASPECT * ASPECT_TOLERANCE else "FAIL"
     report.line(verdict, "outline", "die %.3f x %.3f um, width/height %.3f, target %.1f +- %.0f%%"
                 % (width, height, ratio, ASPECT, 100 * ASPECT_TOLERANCE))
+
+    slvt_share(report, insts)
 
     # ports
     # Every signal pin shape must touch the south edge of the die, on one of the specification's
@@ -413,13 +467,172 @@ def check(odb, settings_path, tolerance):
     return report
 
 
+def slvt_share(report, insts):
+    # Logic cells only, as the flow's stage reports count them: no SRAMs, taps, fill or decap.
+    logic = [inst["master"] for inst in insts.values()
+             if inst["type"] != "BLOCK" and not re.match(r"(TAPCELL|FILLER|DECAP)", inst["master"])]
+    slvt = [master for master in logic if master.endswith("_ASAP7_75t_SL")]
+    share = 100.0 * len(slvt) / len(logic) if logic else 100.0
+    report.line("PASS" if logic and share <= MAX_SLVT else "FAIL", "slvt",
+                "%.1f%% of %d cells (%d SLVT), limit %.0f%%" % (share, len(logic), len(slvt), MAX_SLVT))
+
+
+def check_top(report, settings, settings_path, die, core, insts, macro_pins, ports, shapes, wires, special_wires):
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.line("INFO", "outline", "die %.3f x %.3f um, core %.3f x %.3f um"
+                % (width, height, core[2] - core[0], core[3] - core[1]))
+    slvt_share(report, insts)
+
+    # lanes
+    # The north row stands R0 from west to east and the south row MX from east to west, so the
+    # lane's port edge, south in its own frame, faces the band in both rows.
+    lanes = {name: inst for name, inst in insts.items() if inst["master"] == LANE_MASTER}
+    problems = []
+    if sorted(lanes) != sorted(NORTH_ROW + SOUTH_ROW):
+        problems.append("lanes are %s" % (" ".join(sorted(lanes)) or "none"))
+    missing = [name for name in NORTH_ROW + SOUTH_ROW if name not in lanes]
+    if missing:
+        report.line("FAIL", "lanes", "%d hj_lane instances: %s missing" % (len(lanes), ", ".join(missing)))
+        return
+    for row, orient, facing in ((NORTH_ROW, "R0", "south"), (SOUTH_ROW, "MX", "north")):
+        boxes = [lanes[name]["box"] for name in row]
+        if len({round(box[1], 3) for box in boxes}) != 1:
+            problems.append("%s do not stand in one row" % " ".join(row))
+        for name in row:
+            inst = lanes[name]
+            if inst["orient"] != orient:
+                problems.append("%s is %s, not %s" % (name, inst["orient"], orient))
+            if inst["status"] not in ("FIRM", "LOCKED", "COVER"):
+                problems.append("%s is %s, not fixed" % (name, inst["status"]))
+            box = inst["box"]
+            edge = box[1] if facing == "south" else box[3]
+            pins = macro_pins.get(name, [])
+            away = [pin for pin in pins if min(abs(pin[1] - edge), abs(pin[3] - edge)) > 0.5]
+            if not pins or away:
+                problems.append("%s has %d of %d pins off its %s edge" % (name, len(away), len(pins), facing))
+    north_x = [lanes[name]["box"][0] for name in NORTH_ROW]
+    south_x = [lanes[name]["box"][0] for name in SOUTH_ROW]
+    if north_x != sorted(north_x):
+        problems.append("north row is not lanes 0 to 3 from west to east")
+    if south_x != sorted(south_x, reverse=True):
+        problems.append("south row is not lanes 4 to 7 from east to west")
+    if lanes[NORTH_ROW[0]]["box"][1] <= lanes[SOUTH_ROW[0]]["box"][3]:
+        problems.append("the north row does not stand north of the south row")
+    report.line("FAIL" if problems else "PASS", "lanes",
+                "north %s, south %s%s" % (" ".join("%s %s" % (name, lanes[name]["orient"]) for name in NORTH_ROW),
+                                          " ".join("%s %s" % (name, lanes[name]["orient"]) for name in SOUTH_ROW),
+                                          (": " + "; ".join(problems[:5])) if problems else ""))
+
+    # band and columns
+    band = min(lanes[name]["box"][1] for name in NORTH_ROW) - max(lanes[name]["box"][3] for name in SOUTH_ROW)
+    west = min(inst["box"][0] for inst in lanes.values()) - core[0]
+    east = core[2] - max(inst["box"][2] for inst in lanes.values())
+    planned = " ".join("%s %s" % (name, settings.get(name, ["unset"])[0])
+                       for name in ("BAND_HEIGHT", "WEST_COLUMN", "EAST_COLUMN"))
+    report.line("INFO", "band", "band %.3f um high, west column %.3f um, east column %.3f um wide (settings %s)"
+                % (band, west, east, planned))
+
+    # channels
+    # A channel is the gap between neighbouring lanes over the height of their row. Any cell whose
+    # box overlaps it counts, taps and buffers too.
+    problems = []
+    widths = []
+    for row in (NORTH_ROW, SOUTH_ROW):
+        ordered = sorted(row, key=lambda name: lanes[name]["box"][0])
+        for left, right in zip(ordered, ordered[1:]):
+            left_box, right_box = lanes[left]["box"], lanes[right]["box"]
+            gap = right_box[0] - left_box[2]
+            widths.append("%.3f" % gap)
+            if gap < 0 or gap > MAX_CHANNEL + 0.001:
+                problems.append("%s to %s is %.3f um" % (left, right, gap))
+            channel = [left_box[2], max(left_box[1], right_box[1]), right_box[0], min(left_box[3], right_box[3])]
+            inside = sorted(name for name, inst in insts.items()
+                            if inst["master"] != LANE_MASTER and inst["status"] != "NONE"
+                            and overlaps(inst["box"], channel))
+            if inside:
+                problems.append("%d cells between %s and %s (%s)" % (len(inside), left, right, ", ".join(inside[:3])))
+    report.line("FAIL" if problems else "PASS", "channels",
+                "%s um, limit %.0f um%s" % (" ".join(widths), MAX_CHANNEL,
+                                            (": " + "; ".join(problems[:5])) if problems else ""))
+
+    # ports
+    # Each signal port belongs to exactly one edge, and all its shapes touch that edge of the die.
+    signal_ports = sorted(name for name, port in ports.items() if not port["supply"])
+    shapes_of = {}
+    for name, layer, box in shapes:
+        shapes_of.setdefault(name, []).append((layer, box))
+    touches = {"west": lambda box: abs(box[0] - die[0]) < 0.001, "east": lambda box: abs(box[2] - die[2]) < 0.001,
+               "south": lambda box: abs(box[1] - die[1]) < 0.001}
+    problems = []
+    counts = []
+    for edge, patterns in PORT_EDGES:
+        names = [name for name in signal_ports if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        off = [name for name in names if not shapes_of.get(name)
+               or not all(touches[edge](box) for layer, box in shapes_of[name])]
+        counts.append("%d %s" % (len(names), edge))
+        if off:
+            problems.append("%d off the %s edge (%s)" % (len(off), edge, ", ".join(off[:3])))
+    grouped = {name for edge, patterns in PORT_EDGES for name in signal_ports
+               if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)}
+    stray = [name for name in signal_ports if name not in grouped]
+    if stray:
+        problems.append("%d ports in no group (%s)" % (len(stray), ", ".join(stray[:3])))
+    high = sorted({"%s on %s" % (name, layer) for name in signal_ports for layer, box in shapes_of.get(name, [])
+                   if layer not in TOP_ROUTING_LAYERS})
+    if high:
+        problems.append("pins above M7: %s" % ", ".join(high[:3]))
+    report.line("FAIL" if problems else "PASS", "ports",
+                "%d signal ports: %s%s" % (len(signal_ports), ", ".join(counts),
+                                          (": " + "; ".join(problems)) if problems else ""))
+
+    # routing layers
+    # Signals and clocks route up to M7. M8 and M9 carry the power mesh and nothing else.
+    flow_folder = os.path.dirname(os.path.abspath(settings_path))
+    layer_settings = []
+    for file_name in sorted(os.listdir(flow_folder)):
+        if file_name.endswith(".tcl"):
+            for line in open(os.path.join(flow_folder, file_name)):
+                for match in re.finditer(r"-(signal|clock)\s+(M\d+)-(M\d+)", line):
+                    layer_settings.append((file_name, match.group(1), match.group(2), match.group(3)))
+    for name in ("SIDE_PORT_LAYERS", "SOUTH_PORT_LAYERS"):
+        if not settings.get(name):
+            layer_settings.append((os.path.basename(settings_path), name, "unset", "unset"))
+        for layer in settings.get(name, []):
+            layer_settings.append((os.path.basename(settings_path), name, layer, layer))
+    outside = ["%s %s %s-%s" % item for item in layer_settings
+               if item[2] not in TOP_ROUTING_LAYERS or item[3] not in TOP_ROUTING_LAYERS]
+    if not any(item[1] == "signal" for item in layer_settings):
+        outside.append("no set_routing_layers -signal in the flow")
+    report.line("FAIL" if outside else "PASS", "layers",
+                "settings: %s%s" % (", ".join("%s-%s (%s)" % (low, high, kind) for name, kind, low, high in layer_settings),
+                                    (": " + "; ".join(outside)) if outside else ""))
+    signal_special = sorted(net for net, (kind, layers) in special_wires.items()
+                            if kind not in ("POWER", "GROUND") and set(layers) - set(TOP_ROUTING_LAYERS))
+    power_layers = sorted({layer for kind, layers in special_wires.values() if kind in ("POWER", "GROUND")
+                           for layer in layers}, key=lambda layer: int(layer[1:]))
+    problems = ["special wires of %s above M7" % net for net in signal_special[:3]]
+    if not set(POWER_LAYERS) <= set(power_layers):
+        problems.append("no power straps on %s" % " ".join(sorted(set(POWER_LAYERS) - set(power_layers))))
+    report.line("FAIL" if problems else "PASS", "layers",
+                "power grid on %s%s" % (" ".join(power_layers) or "nothing", (": " + "; ".join(problems)) if problems else ""))
+    if wires:
+        used = sorted({layer for layers in wires.values() for layer in layers})
+        above = sorted({net for net, layers in wires.items() if set(layers) - set(TOP_ROUTING_LAYERS)})
+        report.line("FAIL" if above else "PASS", "layers",
+                    "wires of %d nets on %s%s" % (len(wires), " ".join(used),
+                                                  (": above M7 on " + ", ".join(above[:5])) if above else ""))
+    else:
+        report.line("SKIP", "layers", "no routed wires yet")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("odb", nargs="?", default="build/hj_lane/placed.odb")
-    parser.add_argument("--settings", default="flow/hj_lane.mk")
+    parser.add_argument("--settings", help="the level's settings, flow/LEVEL.mk unless given")
+    parser.add_argument("--level", choices=["hj_lane", "mariestad_hj"], help="the database's top cell, found if not given")
     parser.add_argument("--tolerance", type=float, default=3.0, help="utilization tolerance in points")
     arguments = parser.parse_args()
-    report = check(arguments.odb, arguments.settings, arguments.tolerance)
+    report = check(arguments.odb, arguments.settings, arguments.tolerance, arguments.level)
     skipped = (", skipped: " + ", ".join(report.skipped)) if report.skipped else ""
     print("floorplan check: %s%s" % ("FAIL" if report.failed else "PASS", skipped))
     return 1 if report.failed else 0
