@@ -11,6 +11,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # gate follows its functional enable.
 set_case_analysis 0 [get_ports scan_en]
 
+# The enable pins are held low as well. The flow frees the port, and these pins only while it
+# buffers the enable net, so that its timing reports stay functional, as sign-off's do.
+set_case_analysis 0 [get_pins */SE]
+
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -47,16 +51,37 @@ set_output_delay {*}$core_side -max 610 $result_outputs
 set_output_delay {*}$core_side -min 0 $result_outputs
 
 # core reset and test
-set core_inputs [get_ports {rst_n scan_en scan_in*}]
-set core_outputs [get_ports scan_out*]
+# Chain 3 of every lane and the top's last chain hold ring_clk flops, so their ports are budgeted
+# against ring_clk like the ring.
+set ring_chains {3 7 11 15 19 23 27 31 47}
+set core_inputs [get_ports {rst_n scan_en}]
+set core_outputs {}
+set ring_chain_inputs {}
+set ring_chain_outputs {}
+foreach port [get_ports scan_in*] {
+  regexp {\[([0-9]+)\]} [get_name $port] -> bit
+  if {$bit in $ring_chains} {
+    lappend ring_chain_inputs $port
+  } else {
+    lappend core_inputs $port
+  }
+}
+foreach port [get_ports scan_out*] {
+  regexp {\[([0-9]+)\]} [get_name $port] -> bit
+  if {$bit in $ring_chains} {
+    lappend ring_chain_outputs $port
+  } else {
+    lappend core_outputs $port
+  }
+}
 set_input_delay {*}$core_side -max 469 $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs
 set_output_delay {*}$core_side -max 469 $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
 # ring
-set ring_inputs [get_ports {ring_rst_n ring_in_data* ring_in_frame}]
-set ring_outputs [get_ports {ring_out_data* ring_out_frame}]
+set ring_inputs [concat [get_ports {ring_rst_n ring_in_data* ring_in_frame}] $ring_chain_inputs]
+set ring_outputs [concat [get_ports {ring_out_data* ring_out_frame}] $ring_chain_outputs]
 set_input_delay {*}$ring_side -max 5000 $ring_inputs
 set_input_delay {*}$ring_side -min 0 $ring_inputs
 set_output_delay {*}$ring_side -max 5000 $ring_outputs

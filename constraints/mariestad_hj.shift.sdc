@@ -29,8 +29,29 @@ set core_side [at_mean_arrival clk]
 set ring_side [at_mean_arrival ring_clk]
 
 # test
-set test_inputs [get_ports {scan_en scan_in*}]
-set test_outputs [get_ports scan_out*]
+# Chain 3 of every lane and the top's last chain hold ring_clk flops, so their ports are budgeted
+# against ring_clk.
+set ring_chains {3 7 11 15 19 23 27 31 47}
+set test_inputs [get_ports scan_en]
+set test_outputs {}
+set ring_chain_inputs {}
+set ring_chain_outputs {}
+foreach port [get_ports scan_in*] {
+  regexp {\[([0-9]+)\]} [get_name $port] -> bit
+  if {$bit in $ring_chains} {
+    lappend ring_chain_inputs $port
+  } else {
+    lappend test_inputs $port
+  }
+}
+foreach port [get_ports scan_out*] {
+  regexp {\[([0-9]+)\]} [get_name $port] -> bit
+  if {$bit in $ring_chains} {
+    lappend ring_chain_outputs $port
+  } else {
+    lappend test_outputs $port
+  }
+}
 set_input_delay {*}$core_side -max 5000 $test_inputs
 set_input_delay {*}$core_side -min 0 $test_inputs
 set_output_delay {*}$core_side -max 5000 $test_outputs
@@ -57,8 +78,8 @@ set_input_delay {*}$core_side -max 5000 [get_ports rst_n]
 set_input_delay {*}$core_side -min 0 [get_ports rst_n]
 
 # ring
-set ring_inputs [get_ports {ring_rst_n ring_in_data* ring_in_frame}]
-set ring_outputs [get_ports {ring_out_data* ring_out_frame}]
+set ring_inputs [concat [get_ports {ring_rst_n ring_in_data* ring_in_frame}] $ring_chain_inputs]
+set ring_outputs [concat [get_ports {ring_out_data* ring_out_frame}] $ring_chain_outputs]
 set_input_delay {*}$ring_side -max 5000 $ring_inputs
 set_input_delay {*}$ring_side -min 0 $ring_inputs
 set_output_delay {*}$ring_side -max 5000 $ring_outputs

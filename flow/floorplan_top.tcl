@@ -179,8 +179,30 @@ set core_top [expr {$margin + $core_height}]
 set core_right [expr {$margin + $core_width}]
 
 # ingress on the west edge, results on the east edge
-incr placed [place_ports {in_*} west $core_bottom $core_top $side_layers]
-incr placed [place_ports {out_*} east $core_bottom $core_top $side_layers]
+# in_tready and out_tvalid each come from a copy of the reset register, whose input comes from
+# rst_n in the middle of the south edge, so they leave at the south end of their edges.
+proc names_except {pattern excluded} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    if {[get_full_name $port] ni $excluded} {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+set handshake_top [expr {$core_bottom + 1.0}]
+incr placed [place_ports {in_tready} west $core_bottom $handshake_top $side_layers]
+incr placed [place_ports [names_except in_* in_tready] west $handshake_top $core_top $side_layers]
+incr placed [place_ports {out_tvalid} east $core_bottom $handshake_top $side_layers]
+incr placed [place_ports [names_except out_* {out_tvalid out_tready}] east $handshake_top $core_top \
+  $side_layers]
+
+# out_tready has about 300 ps to reach the result register's clock gates, which stand along the
+# whole east edge, so it enters halfway up, between two result pins.
+set middle_y [expr {($core_bottom + $core_top) / 2.0}]
+incr placed [place_ports {out_tready} east [expr {$middle_y - 0.2}] [expr {$middle_y + 0.2}] \
+  [lrange $side_layers end end]]
 
 # ring under the west column, the top's own chains under the east column
 incr placed [place_ports {ring_*} south $margin $core_left $south_layers]

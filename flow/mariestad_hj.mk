@@ -20,16 +20,18 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # floorplan
 FLOORPLAN_TCL = flow/floorplan_top.tcl
-# The band and the columns are first estimates, to be set from the first congestion map and the
-# placed areas of the front and the merge. Channels are rounded down to the site.
+# The band is a first estimate, to be set from the first congestion map. The columns come from
+# the areas of the first placement. The west column is about as wide as a square that holds the
+# sketch (about 2,100 um2 of cells) at 45% fill, and the east column holds the merge (about
+# 3,800 um2) at that fill. Channels are rounded down to the site.
 floorplan_SETTINGS = NORTH_ROW SOUTH_ROW LANE_CHANNEL BAND_HEIGHT WEST_COLUMN EAST_COLUMN \
                      SIDE_PORT_LAYERS SOUTH_PORT_LAYERS
 NORTH_ROW = *lane0 *lane1 *lane2 *lane3
 SOUTH_ROW = *lane7 *lane6 *lane5 *lane4
 LANE_CHANNEL = 12.0
 BAND_HEIGHT = 60.0
-WEST_COLUMN = 32.0
-EAST_COLUMN = 32.0
+WEST_COLUMN = 62.0
+EAST_COLUMN = 36.0
 CORE_MARGIN = 1.08
 MACRO_HALO = 1.0
 TAP_DISTANCE = 25

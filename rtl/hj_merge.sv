@@ -250,8 +250,6 @@ module hj_merge
   );
 
   // result stream
-  // out_tvalid is masked by the reset register so that it falls on the first edge that samples
-  // rst_n low, one cycle before result_valid clears.
   always_comb begin
     out_tdata = '0;
     for (int slot = 0; slot < SLOTS_PER_BEAT; slot++) begin
@@ -261,6 +259,6 @@ module hj_merge
   end
 
   assign out_tlast = result_control[SLOTS_PER_BEAT];
-  assign out_tvalid = result_valid & ~rst;
+  assign out_tvalid = result_valid;
 
 endmodule

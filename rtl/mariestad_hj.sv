@@ -36,23 +36,35 @@ module mariestad_hj
 
   // reset registers
   // The reset registers take no reset themselves and sit at the same depth as the first
-  // register on every input port.
+  // register on every input port. Synthesis merges equal registers unless every copy carries
+  // keep, so each copy of the core reset register has it.
   logic core_rst;
   logic ring_rst;
   logic ingress_rst;
+  logic result_rst;
   logic front_ready;
+  logic merge_valid;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     core_rst <= ~rst_n;
   end
 
-  // A copy of the reset register beside the ingress pins drops in_tready on the edge that
-  // samples the reset, so no beat is taken while the logic behind the port is in reset.
+  // Copies of the reset register beside the ingress and result pins drop in_tready and
+  // out_tvalid on the edge that samples the reset, so no transfer is made while the logic
+  // behind the port is in reset.
+  (* keep *)
   always_ff @(posedge clk) begin
     ingress_rst <= ~rst_n;
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    result_rst <= ~rst_n;
+  end
+
   assign in_tready = front_ready & ~ingress_rst;
+  assign out_tvalid = merge_valid & ~result_rst;
 
   always_ff @(posedge ring_clk) begin
     ring_rst <= ~ring_rst_n;
@@ -125,7 +137,7 @@ module mariestad_hj
     .out_tdata          (out_tdata),
     .out_tkeep          (out_tkeep),
     .out_tlast          (out_tlast),
-    .out_tvalid         (out_tvalid),
+    .out_tvalid         (merge_valid),
     .out_tready         (out_tready)
   );
 

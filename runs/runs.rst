@@ -38,6 +38,16 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      -
      - 3,009.4
      - lane-02-insert-split.rst
+   * - lane-03
+     - ``hj_lane``
+     - GDS and sign-off, extracted wires and a built tree
+     - +13.4
+     - 0
+     - +22.8 at SS, +7.1 at FF
+     - 0
+     - 0 (router), deck clean on 36 windows
+     - 3,250.8
+     - lane-03-clock-tree-and-route.rst
    * - top-01
      - ``mariestad_hj``
      - detailed placement
@@ -48,3 +58,43 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      -
      - 9,475.3
      - top-01-first-placement.rst
+   * - top-02
+     - ``mariestad_hj``
+     - detailed placement
+     - -156.5
+     - -3.6
+     -
+     -
+     -
+     - 9,586.6
+     - top-02-reset-copies-and-chain-ends.rst
+   * - top-03
+     - ``mariestad_hj``
+     - detailed placement
+     - -305.2
+     - -120.4
+     -
+     -
+     -
+     - 9,690.1
+     - top-03-fences.rst
+   * - top-04
+     - ``mariestad_hj``
+     - detailed placement
+     - -97.0
+     - -11.3
+     -
+     -
+     -
+     - 9,605.0
+     - top-04-ports-without-fences.rst
+   * - top-05
+     - ``mariestad_hj``
+     - detailed placement
+     - -52.6
+     - -2.1
+     -
+     -
+     -
+     - 9,622.0
+     - top-05-ingress-reset-copy.rst
