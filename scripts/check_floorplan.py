@@ -300,7 +300,9 @@ def check(odb, settings_path, tolerance, level=None):
         box = inst["box"]
         if inst["orient"] not in ("R0", "MY"):
             problems.append("%s is %s, not upright" % (name, inst["orient"]))
-        if box[0] < core[0] - 0.001 or box[2] > core[2] + 0.001 or box[1] < core[1] - 0.001 or box[3] > core[3] + 0.001:
+        # place_macro snaps an origin to the M4 track grid, so a top flush with the core edge can
+        # stand up to one track (48 nm) above it
+        if box[0] < core[0] - 0.001 or box[2] > core[2] + 0.001 or box[1] < core[1] - 0.001 or box[3] > core[3] + 0.049:
             problems.append("%s lies outside the core" % name)
         if abs(box[3] - core[3]) > 0.54:
             problems.append("%s top %.3f is not at the north edge %.3f" % (name, box[3], core[3]))
@@ -412,7 +414,8 @@ def check(odb, settings_path, tolerance, level=None):
     def next_link(net):
         reached = {net}
         frontier = [net]
-        for depth in range(4):
+        # repair can string long wire buffers from a chain's last flop to its port
+        for depth in range(64):
             if any(port_of_net.get(each, "").startswith("scan_out") for each in frontier):
                 return None, None
             links = [inst for each in frontier for inst, pin in loads.get(each, [])
