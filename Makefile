@@ -34,14 +34,25 @@ scan_SETTINGS =
 gplace_SETTINGS += PLACE_DENSITY
 stitch_SETTINGS += SCAN_CHAINS SCAN_MAX_LENGTH SYNC_FIRST_STAGE PDN_M6_PITCH
 placed_SETTINGS =
-SETTINGS = OUT THREADS $(COMMON_SETTINGS) $(sort $(foreach stage,synth floorplan pdn scan gplace stitch placed,$($(stage)_SETTINGS)))
+# Hold is repaired with a margin for the few ps that flat timing reads worse than a block alone.
+SETUP_MARGIN ?= 0
+HOLD_MARGIN ?= 15
+ROUTE_ADJUSTMENT ?= 0.25
+FILL_CELLS ?= $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+cts_SETTINGS += SETUP_MARGIN HOLD_MARGIN
+grt_SETTINGS += ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+route_SETTINGS += FILL_CELLS
+final_SETTINGS += FLOW_HOME
+SETTINGS = OUT THREADS $(COMMON_SETTINGS) $(sort $(foreach stage,synth floorplan pdn scan gplace stitch placed cts grt route final,$($(stage)_SETTINGS)))
 export $(SETTINGS)
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+ROUTE_THREADS ?= 8
 COMMON_TCL = flow/setup.tcl flow/report.tcl $(SDC_FUNC)
 
 .PHONY: synth floorplan pdn scan gplace stitch place image views early clean-level FORCE
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-gplace lane-stitch lane-place lane-image lane-early
+.PHONY: cts grt route final lane-cts lane-grt lane-route lane-final
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/synth.v
@@ -52,6 +63,10 @@ gplace: $(OUT)/gplace.odb
 stitch: $(OUT)/stitch.odb
 place: $(OUT)/placed.odb
 image: $(OUT)/placed.png
+cts: $(OUT)/cts.odb
+grt: $(OUT)/grt.odb
+route: $(OUT)/route.odb
+final: $(OUT)/final.gds $(OUT)/final.png
 
 lane-%:
 	$(MAKE) LEVEL=hj_lane $*
@@ -117,11 +132,38 @@ $(OUT)/placed.stamp: $(OUT)/stitch.odb flow/place.tcl $(COMMON_TCL) $(SDC_SHIFT)
 $(OUT)/placed.odb: $(OUT)/placed.stamp
 	$(call run_stage,place,$(OPENROAD_RUN) flow/place.tcl)
 
+$(OUT)/cts.stamp: $(OUT)/placed.odb flow/cts.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(OUT)/cts.odb: $(OUT)/cts.stamp
+	$(call run_stage,cts,$(OPENROAD_RUN) flow/cts.tcl)
+
+$(OUT)/grt.stamp: $(OUT)/cts.odb flow/global_route.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(OUT)/grt.odb: $(OUT)/grt.stamp
+	$(call run_stage,grt,$(OPENROAD_RUN) flow/global_route.tcl)
+
+$(OUT)/route.stamp: $(OUT)/grt.odb flow/route.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(OUT)/route.odb: $(OUT)/route.stamp
+	$(call run_stage,route,$(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl)
+
+$(OUT)/final.stamp: $(OUT)/route.odb flow/final.tcl $(COMMON_TCL) FORCE
+	$(stamp)
+
+# The DEF, netlist and GDS are written in the same session as the database.
+$(OUT)/final.odb: $(OUT)/final.stamp
+	$(call run_stage,final,$(OPENROAD_RUN) flow/final.tcl)
+
+$(OUT)/final.def $(OUT)/final.v $(OUT)/final.gds: $(OUT)/final.odb
+
 $(OUT)/%.png: $(OUT)/%.odb flow/image.tcl flow/image.py
 	$(call run_stage,image_$*,IMAGE_STAGE=$* $(OPENROAD_RUN) flow/image.tcl)
 
 # views of a hardened block for the level above, each corner in a session of its own
-VIEW_SOURCE ?= placed
+VIEW_SOURCE ?= $(if $(wildcard $(OUT)/final.odb),final,placed)
 VIEW_FILES = $(OUT)/views/$(DESIGN).lef $(foreach corner,slow typical fast,$(OUT)/views/$(DESIGN)_$(corner).lib)
 views: $(VIEW_FILES)
 

@@ -66,7 +66,7 @@ opt_clean -purge
 
 # ties and clean netlist
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$flop_vt H -locell TIELOx1_ASAP7_75t_$flop_vt L
-splitnets -ports
+splitnets
 insbuf -buf BUFx2_ASAP7_75t_$flop_vt A Y
 opt_clean -purge
 check -assert -mapped

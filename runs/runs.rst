@@ -48,6 +48,16 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - 0 (router), deck clean on 36 windows
      - 3,250.8
      - lane-03-clock-tree-and-route.rst
+   * - lane-03, second route
+     - ``hj_lane``
+     - GDS and sign-off, slew mended at global route
+     - +22.2
+     - 0
+     - +23.5 at SS, +6.9 at FF
+     - 0
+     - 0 (router)
+     - 3,251.4
+     - lane-03-clock-tree-and-route.rst
    * - top-01
      - ``mariestad_hj``
      - detailed placement
