@@ -108,3 +108,13 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      -
      - 9,622.0
      - top-05-ingress-reset-copy.rst
+   * - top-06
+     - ``mariestad_hj``
+     - clock tree, stopped
+     - -3,351
+     - -6,944
+     - 22,490 endpoints failing
+     -
+     -
+     -
+     - top-06-clock-tree-on-placement-views.rst
