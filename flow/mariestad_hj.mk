@@ -23,12 +23,14 @@ FLOORPLAN_TCL = flow/floorplan_top.tcl
 # The band is a first estimate, to be set from the first congestion map. The columns come from
 # the areas of the first placement. The west column is about as wide as a square that holds the
 # sketch (about 2,100 um2 of cells) at 45% fill, and the east column holds the merge (about
-# 3,800 um2) at that fill. Channels are rounded down to the site.
+# 3,800 um2) at that fill. Channels are rounded down to the site. place_macro then snaps each
+lane by up to 0.036 um, which left channels of 12.024 um at a setting of 12, so the setting
+keeps two sites in hand.
 floorplan_SETTINGS = NORTH_ROW SOUTH_ROW LANE_CHANNEL BAND_HEIGHT WEST_COLUMN EAST_COLUMN \
                      SIDE_PORT_LAYERS SOUTH_PORT_LAYERS
 NORTH_ROW = *lane0 *lane1 *lane2 *lane3
 SOUTH_ROW = *lane7 *lane6 *lane5 *lane4
-LANE_CHANNEL = 12.0
+LANE_CHANNEL = 11.9
 BAND_HEIGHT = 60.0
 WEST_COLUMN = 62.0
 EAST_COLUMN = 36.0
