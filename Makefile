@@ -33,7 +33,8 @@ pdn_SETTINGS += MACRO_HALO PDN_PIN_LAYER PDN_M5_PITCH PDN_M6_PITCH
 scan_SETTINGS =
 gplace_SETTINGS += PLACE_DENSITY
 stitch_SETTINGS += SCAN_CHAINS SCAN_MAX_LENGTH SYNC_FIRST_STAGE PDN_M6_PITCH
-placed_SETTINGS =
+placed_SETTINGS = PLACE_REPAIR_TIMING
+PLACE_REPAIR_TIMING ?= 0
 # Hold is repaired with a margin for the few ps that flat timing reads worse than a block alone.
 SETUP_MARGIN ?= 0
 HOLD_MARGIN ?= 15

@@ -24,8 +24,8 @@ FLOORPLAN_TCL = flow/floorplan_top.tcl
 # the areas of the first placement. The west column is about as wide as a square that holds the
 # sketch (about 2,100 um2 of cells) at 45% fill, and the east column holds the merge (about
 # 3,800 um2) at that fill. Channels are rounded down to the site. place_macro then snaps each
-lane by up to 0.036 um, which left channels of 12.024 um at a setting of 12, so the setting
-keeps two sites in hand.
+# lane by up to 0.036 um, which left channels of 12.024 um at a setting of 12, so the setting
+# keeps two sites in hand.
 floorplan_SETTINGS = NORTH_ROW SOUTH_ROW LANE_CHANNEL BAND_HEIGHT WEST_COLUMN EAST_COLUMN \
                      SIDE_PORT_LAYERS SOUTH_PORT_LAYERS
 NORTH_ROW = *lane0 *lane1 *lane2 *lane3
@@ -53,6 +53,7 @@ PDN_M9_PITCH = 50.0
 
 # placement
 GPLACE_TCL = flow/global_place_top.tcl
+PLACE_REPAIR_TIMING = 1
 PLACE_DENSITY = 0.60
 
 # scan
