@@ -118,3 +118,13 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      -
      -
      - top-06-clock-tree-on-placement-views.rst
+   * - top-07
+     - ``mariestad_hj``
+     - detailed placement
+     - -13.4
+     - -0.013
+     -
+     -
+     -
+     - 9,619.2
+     - top-07-setup-repair-at-placement.rst
