@@ -58,6 +58,16 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - 0 (router)
      - 3,251.4
      - lane-03-clock-tree-and-route.rst
+   * - lane-04
+     - ``hj_lane``
+     - GDS and whole sign-off, SIGNOFF OPEN (record only)
+     - +16.4
+     - 0
+     - +23.9 at SS, +6.2 at FF
+     - 0
+     - 0 (router), deck clean
+     - 3,251.4
+     - lane-04-bus-ports-and-sign-off.rst
    * - top-01
      - ``mariestad_hj``
      - detailed placement
