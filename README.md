@@ -28,14 +28,14 @@ of setup uncertainty. Figures that rest on the SRAM's typical-only view are esti
 | size | about 185,000 cells | 187,300 at synthesis (top 43,852 + 8 x 17,931), `HOT_KEYS` = 8; about 204,000 placed (top 50,232 + 8 x 19,215, taps aside) | top-07, lane-02 |
 | lane outline | 2:1 at 54% | 163.08 x 81.54 um, 51.0% placed, 52.9% after clock tree | lane-02, lane-03 |
 | top floorplan | lanes R0 north, MX south, channels at most 12 um | check passes: channels 11.88 um, pins on their edges | top-07 |
-| lane setup slack | 0 | -38.7 ps placed (ideal clocks); +13.4 ps routed and extracted, +22.2 ps after the second route | lane-02, lane-03 |
-| lane hold slack | 0 at SS and FF | +22.8 ps SS, +7.1 ps FF, routed | lane-03 |
-| lane DRC, LVS | clean | router 0 violations, deck and LVS pass | lane-03 |
-| lane sign-off | SIGNOFF PASS | FAIL on the first routed lane: gatesim, power and ir (netlist ports split into bits, since fixed in synthesis), record; electrical passed after the second route | lane-03 |
+| lane setup slack | 0 | -38.7 ps placed (ideal clocks); +16.4 ps routed and extracted | lane-02, lane-04 |
+| lane hold slack | 0 at SS and FF | +23.9 ps SS, +6.2 ps FF, routed | lane-04 |
+| lane DRC, LVS | clean | router 0 violations, sign-off drc and lvs pass | lane-04 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, only `record` open (no recorded row yet) | lane-04 |
 | top setup slack | 0 | -13.4 ps placed (ideal clocks, lanes from placement views) | top-07 |
 | top routing, sign-off | SIGNOFF PASS | not routed; the first clock tree (top-06) was stopped, because the lane views had no clock tree | top-06 |
 | SLVT share | at most 35% per level | 0.2% lane, 0.2% top | lane-03, top-07 |
-| static IR drop | 1% lane, 2% top | not analysed yet | |
+| static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top not analysed | lane-04 |
 
 RTL freeze has not been declared, and the top is not signed off. `signoff/pending` lists every open
 item with its figure.
