@@ -28,3 +28,12 @@ electrical, sdc, constrained, exceptions) and left only ``record`` open, because
 Power and IR drop rest on the SRAM's typical-only view and are estimates, as sign-off notes. Hold at
 FF is +6.2 ps inside the lane, and flat timing can read a few ps worse there, which leaves little
 margin for the top.
+
+A second whole run with ``--record`` (``build/signoff-lane3``) passed the same 27 checks, wrote the
+lane's figures to ``runs/signoff.csv`` (setup 16.4 ps, hold 6.2 ps, 26.1 mW, 17,926 cells at
+synthesis) and failed ``record`` only because the pending row for it no longer covered a failure::
+
+    fail pending/*: nothing fails under the pending row hj_lane:record: remove the row
+    SIGNOFF FAIL hj_lane (not signed off): 27 passed; failed: record
+
+The row is removed. No whole run has been made since, so the lane's SIGNOFF PASS is not yet shown.

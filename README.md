@@ -31,7 +31,7 @@ of setup uncertainty. Figures that rest on the SRAM's typical-only view are esti
 | lane setup slack | 0 | -38.7 ps placed (ideal clocks); +16.4 ps routed and extracted | lane-02, lane-04 |
 | lane hold slack | 0 at SS and FF | +23.9 ps SS, +6.2 ps FF, routed | lane-04 |
 | lane DRC, LVS | clean | router 0 violations, sign-off drc and lvs pass | lane-04 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, only `record` open (no recorded row yet) | lane-04 |
+| lane sign-off | SIGNOFF PASS | 27 checks pass; the `--record` run wrote `runs/signoff.csv` and failed only on the now-removed pending row for `record`; no whole run since | lane-04 |
 | top setup slack | 0 | -13.4 ps placed (ideal clocks, lanes from placement views) | top-07 |
 | top routing, sign-off | SIGNOFF PASS | not routed; the first clock tree (top-06) was stopped, because the lane views had no clock tree | top-06 |
 | SLVT share | at most 35% per level | 0.2% lane, 0.2% top | lane-03, top-07 |
