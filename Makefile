@@ -9,6 +9,7 @@ GPLACE_TCL ?= flow/global_place.tcl
 STITCH_TCL ?= flow/stitch.tcl
 CTS_TCL ?= flow/cts.tcl
 GRT_TCL ?= flow/global_route.tcl
+ROUTE_TCL ?= flow/route.tcl
 FINAL_TCL ?= flow/final.tcl
 BLOCKS ?=
 BLOCK_VIEWS ?=
@@ -149,11 +150,11 @@ $(OUT)/grt.stamp: $(OUT)/cts.odb $(GRT_TCL) $(COMMON_TCL) FORCE
 $(OUT)/grt.odb: $(OUT)/grt.stamp
 	$(call run_stage,grt,$(OPENROAD_RUN) $(GRT_TCL))
 
-$(OUT)/route.stamp: $(OUT)/grt.odb flow/route.tcl $(COMMON_TCL) FORCE
+$(OUT)/route.stamp: $(OUT)/grt.odb $(ROUTE_TCL) $(COMMON_TCL) FORCE
 	$(stamp)
 
 $(OUT)/route.odb: $(OUT)/route.stamp
-	$(call run_stage,route,$(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl)
+	$(call run_stage,route,$(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(ROUTE_TCL))
 
 $(OUT)/final.stamp: $(OUT)/route.odb $(FINAL_TCL) $(BLOCK_GDS) $(COMMON_TCL) FORCE
 	$(stamp)

@@ -64,6 +64,14 @@ CTS_TCL = flow/cts_top.tcl
 # Setup repair is bounded at the top.
 GRT_TCL = flow/global_route_top.tcl
 
+# detailed route
+# The router's iterations are bounded: top-08 reached one violation in its seventh iteration and
+# then made no progress in single-threaded iterations of 7 min each.
+ROUTE_TCL = flow/route_top.tcl
+route_SETTINGS += ROUTE_END_ITER
+ROUTE_END_ITER = 7
+ROUTE_THREADS = 14
+
 # scan
 # The lanes' chains take scan ports 0 to 31, and the top's own 16 chains the rest.
 STITCH_TCL = flow/stitch_top.tcl
