@@ -74,8 +74,13 @@ grt: $(OUT)/grt.odb
 route: $(OUT)/route.odb
 final: $(OUT)/final.gds $(OUT)/final.png
 
+# A make of another level must not inherit this level's exported settings (OUT above all): the
+# top's stages would read the lane's, so they are taken out of its environment. The tools' and
+# the kit's places are the same at every level and stay.
+SUBMAKE = env $(foreach name,$(filter-out FLOW_HOME PLATFORM_DIR,$(SETTINGS)),-u $(name)) $(MAKE)
+
 lane-%:
-	$(MAKE) LEVEL=hj_lane $*
+	+$(SUBMAKE) LEVEL=hj_lane $*
 
 # Each stage restarts only when the content of its inputs or settings changes. The stamp is
 # rewritten only then, so a rerun that gives the same file stops the chain there.
@@ -187,9 +192,9 @@ clean-level:
 # on them, then the whole sign-off run at both levels and the project's own checks.
 .PHONY: signoff
 signoff:
-	$(MAKE) LEVEL=hj_lane final
-	$(MAKE) LEVEL=hj_lane VIEW_SOURCE=final views
-	$(MAKE) LEVEL=mariestad_hj final
+	+$(SUBMAKE) LEVEL=hj_lane final
+	+$(SUBMAKE) LEVEL=hj_lane VIEW_SOURCE=final views
+	+$(SUBMAKE) LEVEL=mariestad_hj final
 	scripts/signoff.sh
 
 FORCE:
