@@ -1,15 +1,20 @@
 #!/bin/bash
 # Sign-off of both levels on their final databases: the whole sign-off run at each level and the
 # project's own checks. Every step runs, and the script fails if any step fails.
-# usage: scripts/signoff.sh; JOBS sets the sign-off run's cores (8 unless given).
+# The two sign-off runs take longest, so they run in the background while the own checks run.
+# Each records its figures in runs/signoff.csv.
+# usage: scripts/signoff.sh; JOBS sets the top's sign-off cores (8 unless given), LANE_JOBS the
+# lane's (2 unless given), THREADS each own check's (2 unless given).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 JOBS=${JOBS:-8}
+LANE_JOBS=${LANE_JOBS:-2}
+export THREADS=${THREADS:-2}
 OUT=build/signoff
 LANE=build/hj_lane
 TOP=build/mariestad_hj
-OPENROAD_RUN="openroad -no_init -no_splash -exit -threads 4"
+OPENROAD_RUN="openroad -no_init -no_splash -exit -threads $THREADS"
 
 mkdir -p "$OUT"
 passed=0
@@ -32,12 +37,22 @@ step() {
   fi
 }
 
-# A whole sign-off run passes only with the verdict SIGNOFF PASS.
-signoff_whole() {
+# A whole sign-off run starts in the background, and passes only with the verdict SIGNOFF PASS.
+start_whole() {
   local name=$1
   local config=$2
-  signoff run -j "$JOBS" --out "$OUT/$name" "$config" | tee "$OUT/$name.verdict"
-  tail -n 1 "$OUT/$name.verdict" | grep -q '^SIGNOFF PASS'
+  local jobs=$3
+  signoff run -j "$jobs" --record --out "$OUT/$name" "$config" > "$OUT/$name.verdict" 2>&1 &
+  pids[$name]=$!
+  echo "== $name: signoff run -j $jobs --record $config, in the background"
+}
+
+finish_whole() {
+  local name=$1
+  wait "${pids[$name]}"
+  local status=$?
+  cat "$OUT/$name.verdict"
+  [ "$status" -eq 0 ] && tail -n 1 "$OUT/$name.verdict" | grep -q '^SIGNOFF PASS'
 }
 
 for file in $LANE/final.odb $LANE/final.v $LANE/final.spef $TOP/final.odb $TOP/final.v $TOP/final.spef; do
@@ -48,9 +63,10 @@ for file in $LANE/final.odb $LANE/final.v $LANE/final.spef $TOP/final.odb $TOP/f
   fi
 done
 
-# sign-off runs
-step lane-signoff signoff_whole hj_lane signoff/hj_lane.toml
-step top-signoff signoff_whole mariestad_hj signoff/mariestad_hj.toml
+# sign-off runs, in the background
+declare -A pids
+start_whole hj_lane signoff/hj_lane.toml "$LANE_JOBS"
+start_whole mariestad_hj signoff/mariestad_hj.toml "$JOBS"
 
 # floorplan, scan and layer targets
 step lane-floorplan python3 scripts/check_floorplan.py $LANE/final.odb --level hj_lane
@@ -74,6 +90,10 @@ done
 step lane-scan env NETLIST=$LANE/final.v scripts/scan_shift.sh hj_lane
 step top-scan env NETLIST=$TOP/final.v LANE_NETLIST=$LANE/final.v scripts/scan_shift.sh mariestad_hj
 step four-state scripts/four_state.sh
+
+# the sign-off runs' verdicts
+step lane-signoff finish_whole hj_lane
+step top-signoff finish_whole mariestad_hj
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
