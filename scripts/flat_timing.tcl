@@ -55,6 +55,10 @@ proc bus_lane_ports {lane_netlist out_netlist} {
     }
   }
   if {![dict size $widths]} {
+    # the lane's ports are buses already: the netlist is read as it is
+    set channel [open $out_netlist w]
+    puts -nonewline $channel $text
+    close $channel
     return {}
   }
 
@@ -400,6 +404,11 @@ foreach {side slack} [list max $setup_slack min $hold_slack] {
 dict for {side worst} $worst_crossing {
   puts "\nworst [dict get $names $side] path across a lane boundary"
   report_checks -path_delay $side -through [lindex $worst 1] -format full -digits 1
+}
+
+# the top's share of each lane path, for the lane budget's revision (scripts/budget_shares.tcl)
+if {[info exists ::env(FLAT_SHARES)] && $::env(FLAT_SHARES) ne ""} {
+  source scripts/budget_shares.tcl
 }
 
 set label [expr {$estimate ? " (ESTIMATE: no parasitics, [expr {$tree ? "propagated" : "ideal"}] clocks)" : ""}]

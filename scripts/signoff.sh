@@ -82,7 +82,12 @@ step budgets python3 scripts/check_budgets.py constraints/hj_lane.func.sdc $LANE
 # flat timing across the hierarchy on extracted wires
 for corner in ss ff; do
   for mode in func shift; do
-    step flat-$corner-$mode env FLAT_WORK=build/flatcheck/$corner-$mode scripts/flat_timing.sh $corner $mode
+    # At SS the run also writes the top's share of each lane path (scripts/budget_shares.tcl).
+    shares=""
+    if [ "$corner" = ss ]; then
+      shares=build/flatcheck/$corner-$mode/shares.csv
+    fi
+    step flat-$corner-$mode env FLAT_WORK=build/flatcheck/$corner-$mode FLAT_SHARES=$shares scripts/flat_timing.sh $corner $mode
   done
 done
 
