@@ -4,6 +4,30 @@ set ::clock_tree_built 1
 load_checkpoint route
 global_connect
 
+# names
+# A Verilog module can't hold a net and an instance of one name, and the clock branch of
+# flow/cts_top.tcl names each buffer's output net after the buffer (top-09's netlist failed to
+# read in every tool). Such a net takes the suffix _net; its wires stay as routed.
+set renamed 0
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    if {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+      error "final_top: $new is taken, so net $name can't be renamed"
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    error "final_top: net [$net getName] still shares its name with an instance"
+  }
+}
+puts "final: $renamed nets renamed that shared a name with an instance"
+
 # database, DEF and netlist
 # These are written before extraction, which drops the router's patches from the database.
 write_checkpoint final

@@ -158,3 +158,14 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      -
      - 10,674.5
      - top-08-clock-tree-and-route.rst
+   * - top-09
+     - ``mariestad_hj``
+     - GDS by ``make signoff`` from a clean checkout, final stage again after a fix of net names;
+       extracted wires, detailed route bounded at seven iterations
+     - -75.8
+     - -9.5
+     - -104.0 at SS (TNS -4.5 ns), -125.2 at FF (TNS -12.8 ns)
+     - 0
+     - 4 (router)
+     - 10,674.5
+     - top-09-make-signoff.rst

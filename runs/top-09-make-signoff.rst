@@ -1,0 +1,161 @@
+top-09: make signoff from a clean checkout
+==========================================
+
+``make signoff`` (``JOBS=12``) ran in a fresh clone with an empty ``build/``: the lane from
+synthesis to GDS and its views, the top from synthesis to GDS on them, then ``scripts/signoff.sh``.
+
+A first start at commit ``d0d93f1`` built the lane, and then the top's make began synthesis into
+the lane's folder: the make above it had exported the lane's ``OUT``, which the top's make took
+from its environment. It was stopped before the lane's netlist was overwritten (only the lane's
+synthesis stamp and log were), and commit ``6519a3e`` runs each level's make without the settings
+that the make above exports. ``make signoff`` then went on in the same clone: the lane's synthesis
+ran again (20 s), gave the same netlist, and no later lane stage ran again. Commit ``02ecd86``
+changed only ``scripts/signoff.sh`` (both sign-off runs in the background, with ``--record``),
+before that script ran.
+
+Lane
+----
+
+Stage times on 4 threads, detailed route on 8 (``logs/runtimes.txt``)::
+
+    synth 26 s, floorplan 34 s, pdn 51 s, scan 36 s, gplace 131 s, stitch 31 s, place 43 s,
+    cts 99 s, grt 410 s, route 1615 s, final 112 s, views 7 + 44 + 47 + 42 s
+
+The figures are lane-05's::
+
+    route: 0 router violations
+    final ss: setup 22.2 ps (TNS 0.0), hold 23.5 ps (TNS 0.0)
+    final ff: setup 310.9 ps (TNS 0.0), hold 6.9 ps (TNS 0.0)
+
+``signoff run signoff/hj_lane.toml -j 8 --record`` on this layout, run beside the top's flow::
+
+    SIGNOFF PASS hj_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Top up to global route
+----------------------
+
+Stage times on 8 threads::
+
+    synth 53 s, floorplan 41 s, pdn 290 s, scan 44 s, gplace 478 s, stitch 142 s, place 132 s,
+    cts 873 s, grt 1456 s
+
+The clock tree and global route gave top-08's figures to the tenth of a picosecond::
+
+    cts ss: setup -235.5 ps (TNS -36513.3), hold -119.6 ps (TNS -4712.0)
+    grt ss: setup -106.3 ps (TNS -23126.5), hold -95.4 ps (TNS -4641.4)
+    grt ff: setup 47.7 ps (TNS 0.0), hold -117.2 ps (TNS -13596.5)
+    Total          9610562       1518165           15.80%             0 /  0 /  0
+
+The register tree's skew
+------------------------
+
+top-08 read the register tree as 312 to 779 ps. The clock arrivals at every register clock pin of
+the built tree before repair (``cts_tree.odb``, SS, placement-estimated wires, a script run in a
+scratch session and not committed) show that nearly all of that spread comes from a few leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers on ``clk``
+     - count
+     - arrival (ps)
+   * - all
+     - 15,073
+     - 577 to 779; 1st percentile 586, median 610, 99th percentile 654
+   * - ingress ``main_keep`` and ``skid_keep``, five leaves at the die's north-west corner
+       (x 2 to 6 um, y 198 to 218 um)
+     - 63
+     - 682 to 686
+   * - snapshot ``shadow[43:54]``, ``status_tkeep_errors[31:26]``, ingress ``skid_data``, three
+       leaves in the west column at y 90 um
+     - 19
+     - 764 to 779
+   * - ``ring_clk`` registers
+     - 217
+     - 682 to 755
+
+The 19 latest registers sit behind 19 cells from the port, against 14 to 18 (mostly 16) for the
+rest. At global
+route the worst hold endpoint under repair is one of them (``status_tkeep_errors[31]``, SI), and
+top-08's worst hold failures were on the ingress skid registers. Without these 82 registers the
+tree spans about 70 ps. So the next pass mends the late leaves rather than the whole tree.
+
+Two probes on the same ``cts_tree.odb``, each in a scratch session on one thread, with scripts
+that were not committed, tried to mend the late leaves by moving their leaf buffers' inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - the three leaves at y 90 um
+     - the five north-west leaves
+   * - each late leaf (mean arrival more than 40 ps after the leaves' median of 621 ps) to the
+       parent of the nearest on-time leaf
+     - 4 to 17 um away; 764 to 779 ps become 625 to 634 ps
+     - 88 to 105 um away; 682 to 686 ps become 673 to 686 ps
+   * - as above, but a leaf with no on-time leaf within 30 um moves up its own branch, one level
+       for every 30 ps late
+     - as above
+     - two levels up, to ``clknet_4_5_0_clk_regs``; 614 to 628 ps
+
+After the second probe the eight leaves lie within the span of the rest of the tree (577 to 660
+ps), and the latest registers of the design are ``ring_clk``'s (755 ps, behind the 18 delay
+buffers of top-08's ``ring_clk`` branch). Worst hold before repair was unchanged at -116 ps, now on
+``in_tdata[181]`` into ``u_front.u_ingress.skid_data[181]``: the port's hold budget counts from a
+register at the mean arrival on the early side (534.5 ps), and the capturing register's clock
+arrives at 684.4 ps on the late side, so 5% derates on a tree about 600 ps deep and the register's
+place in it cost the port path about 150 ps. The next pass takes the leaf moves into
+``flow/cts_top.tcl`` and leaves the ports' hold paths to bounded hold repair.
+
+A route ECO in a session of its own
+-----------------------------------
+
+Before this run, a script that mends the router's last violations on the routed database was tried
+on a copy of the routed lane (one thread): it removed the wires of one net and ran
+``detailed_route`` again, which keeps every other wire. The router ran pin access again (15
+minutes), and its first iteration visited every worker box of the design (35 minutes) and left 33
+violations where there had been none; the session ended during the second iteration. So a repair
+in a session of its own is neither quick nor clean at this size. The script was not committed, and
+the top's detailed route stays bounded at seven iterations.
+
+Detailed route and final
+------------------------
+
+The route (14 threads) took 12,266 s, 3 h 24 min, and stopped at its seventh iteration with 4
+violations (``reports/route_drc.rpt``)::
+
+    [INFO DRT-0199]   Number of violations = 28244.
+    [INFO DRT-0199]   Number of violations = 4645.
+    [INFO DRT-0199]   Number of violations = 3505.
+    [INFO DRT-0199]   Number of violations = 164.
+    [INFO DRT-0199]   Number of violations = 22.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 4.
+
+two M3 spacings and one M3 end-of-line keep-out between VSS and a signal net, and one M4 spacing
+between two clock nets of the sketch's gated clocks. The final stage (505 s) read::
+
+    final ss: setup -152.7 ps (TNS -11542.2), hold -132.3 ps (TNS -49699.7)
+    final ff: setup 49.1 ps (TNS 0.0), hold -125.2 ps (TNS -46709.0)
+
+Net names
+---------
+
+``scripts/signoff.sh`` then found that no tool could read the top's netlist: ``flow/cts_top.tcl``
+names the output net of each buffer of the lanes' clock branch after the buffer, and a Verilog
+module can't hold a net and an instance of one name (Yosys: ``Cannot add cell
+`\clk_blocks_column11' because a signal with the same name was already created``; Verilator in the
+scan shift; the flat timing found 90 loaded nets without parasitics, the branch's among them). The
+final stage (``flow/final_top.tcl``) now renames such a net with the suffix ``_net`` and fails if
+one remains; it renamed 38. It ran again on the same routed database (``make LEVEL=mariestad_hj
+OUT=build/mariestad_hj_eco tcl SCRIPT=flow/final_top.tcl``, since a stage's stamp names its folder
+and a copy would have rebuilt from the floorplan), and read::
+
+    final: 38 nets renamed that shared a name with an instance
+    final ss: setup -75.8 ps (TNS -9459.8), hold -104.0 ps (TNS -4473.4)
+    final ff: setup 87.5 ps (TNS 0.0), hold -125.2 ps (TNS -12793.4)
+
+The first figures were wrong because the extracted parasitics of the clash-named nets were not
+read where they belonged; these are the top's figures. The whole sign-off run and the project's own
+checks of the top below are on this second final database. ``make signoff``'s own run of the top
+(on the first) was stopped once the clash was found.
