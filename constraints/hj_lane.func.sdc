@@ -27,18 +27,25 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 source /opt/signoff/sdc.tcl
 
 # core interface
-# Each side of a top-to-lane path gets half the period. The minimum delays give no credit for
-# the top's clock-to-output.
+# Budget version 2 (mariestad-hj specification, section Lane budgets), frozen: the top's share
+# measured by the flat run of top-09 at SS in func (scripts/budget_shares.tcl) was at most 612.5 ps
+# on the inputs (rst_n; 588.3 on tup_key) and 481.9 ps on the outputs (tup_credit), and the
+# lane's own share on the routed lane is at most 161 ps in and 243 ps out. Each side gets the
+# top's share and about 28 ps more. Version 1 gave each side half the period, 469 ps. The
+# minimum delays give no credit for the top's clock-to-output.
 set core_side [at_mean_arrival clk]
 set core_inputs [get_ports {rst_n tup_valid tup_op* tup_slot* tup_key* tup_row* res_credit}]
 set core_outputs [get_ports {tup_credit* res_valid res_kind* res_key* res_build_row* res_probe_row*}]
-set_input_delay {*}$core_side -max 469 $core_inputs
+set_input_delay {*}$core_side -max 640 $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs
-set_output_delay {*}$core_side -max 469 $core_outputs
+set_output_delay {*}$core_side -max 510 $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
 
 # test interface
-# The last chain holds the ring clock's flops, so its ports belong to the ring interface.
+# The last chain holds the ring clock's flops, so its ports belong to the ring interface. The
+# test pins keep version 1: the top's share of them (734 ps in, 722 ps out in top-09's flat run)
+# is the top's own scan port budget of 469 ps plus the wire to the die's edge, which is the top's
+# item, not the lane's.
 set test_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2]}]
 set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}$core_side -max 469 $test_inputs

@@ -191,14 +191,44 @@ the two-entry skid buffer at the ingress makes possible.
 Lane budgets
 ------------
 
-One constraint set serves all eight lane instances. Each top-to-lane path is split at the lane pin.
-The first budget gives the outside of the lane half of the period, so the lane's input and output
-delays are 469 ps against ``clk``, counted from the mean clock arrival. The lane then keeps
-938 - 469 - 28 = 441 ps for its own part, and the two parts of every path sum to 910 ps, the period
-less the setup uncertainty. Ring ports have 5 ns each way against ``ring_clk``. The budget is
-revised once from the first flat run with extracted parasitics and then frozen, and both versions
-are kept. ``scripts/check_budgets.py`` adds each port's budget to the lane's measured share of the
-path and holds the sum to 910 ps.
+One constraint set serves all eight lane instances. Each top-to-lane path is split at the lane pin,
+and the lane's input and output delays give the top's part, counted from the mean clock arrival at
+the lane's registers. The two parts of every path sum to no more than 910 ps, the period less the
+setup uncertainty. Ring ports have 5 ns each way against ``ring_clk``. The budget was revised once,
+from the first flat run with extracted parasitics (run top-09, SS, ``func``), and is now frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - version 1
+     - version 2 (frozen)
+     - reason for version 2
+   * - core inputs (``rst_n``, ``tup_*``, ``res_credit``)
+     - 469 ps
+     - 640 ps
+     - the top's share reached 612.5 ps (``rst_n``) and 588.3 ps (``tup_key``); the lane's own
+       share is at most 161 ps, so 640 + 161 = 801 ps
+   * - core outputs (``tup_credit``, ``res_*``)
+     - 469 ps
+     - 510 ps
+     - the top's share reached 481.9 ps (``tup_credit``); the lane's own share is at most 243 ps
+       (``res_valid``), so 510 + 243 = 753 ps
+   * - test pins on ``clk`` (``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``)
+     - 469 ps
+     - 469 ps
+     - unchanged: the top's share (734 ps in, 722 ps out) is its own scan ports' budget of
+       469 ps plus the wire to the die's edge, an item of the top
+   * - ring pins and ``scan_in[3]``, ``scan_out[3]``
+     - 5,000 ps
+     - 5,000 ps
+     - unchanged: the 10 ns ring period leaves more than 4 ns on every path
+
+Version 1 gave each side half the period, before any layout. Version 2 gives the top its measured
+share and about 28 ps more, and the lane the rest. The top's share is measured by
+``scripts/budget_shares.tcl`` in the flat run, and ``scripts/check_budgets.py`` adds each port's
+budget to the lane's measured share of the path and holds the sum to 910 ps. The routed lane of
+lane-05 was built against version 1; version 2 takes effect at the lane's next build.
 
 Clocks, resets and modes
 ------------------------

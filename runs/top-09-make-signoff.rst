@@ -155,7 +155,7 @@ and a copy would have rebuilt from the floorplan), and read::
     final ss: setup -75.8 ps (TNS -9459.8), hold -104.0 ps (TNS -4473.4)
     final ff: setup 87.5 ps (TNS 0.0), hold -125.2 ps (TNS -12793.4)
 
-The first figures were wrong because the extracted parasitics of the clash-named nets were not
-read where they belonged; these are the top's figures. The whole sign-off run and the project's own
+The rename alone changed the figures; why the clash changed the timing within one session was not
+traced. The second figures are the ones this record takes as the top's. The whole sign-off run and the project's own
 checks of the top below are on this second final database. ``make signoff``'s own run of the top
 (on the first) was stopped once the clash was found.
