@@ -159,3 +159,59 @@ The rename alone changed the figures; why the clash changed the timing within on
 traced. The second figures are the ones this record takes as the top's. The whole sign-off run and the project's own
 checks of the top below are on this second final database. ``make signoff``'s own run of the top
 (on the first) was stopped once the clash was found.
+
+The project's own checks on the second final database
+------------------------------------------------------
+
+Each was run by hand with the command that ``scripts/signoff.sh`` gives it (two threads), in a
+scratch checkout whose ``build/`` held the lane of this run and the second final database of the
+top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/check_floorplan.py --level mariestad_hj``
+     - passes
+   * - ``scripts/scan_shift.sh mariestad_hj`` on the final netlists
+     - passes: 48 chains, longest 1,303 flops, 23,854 output bits checked
+   * - ``scripts/clock_report.tcl`` on the top
+     - fails. SS: registers 482.6 to 724.8 ps (mean 535.4), lane clock pins 325.6 ps; of the
+       1,018 registers on port paths, ``u_front.u_ingress.skid_data[34]`` is 189.4 ps from the
+       mean, against a limit of 46.9 ps. FF: 298.2 to 487.5 ps, lane pins 213.5 ps
+   * - flat timing, SS ``func``
+     - fails, 8 negative slacks: whole design setup -75.8 ps, hold -104.0 ps; across the lane
+       boundaries setup into ``u_lane4`` -6.2 ps (through the lane's hold buffer ``hold5425``),
+       hold out of lanes 2 to 5 -26.6 to -39.4 ps into the merge queues' first entries; the test
+       pins' port paths setup -50.0 ps
+   * - flat timing, SS ``shift``
+     - fails, 5 negative slacks: setup +208.9 ps, hold -104.0 ps
+   * - flat timing, FF ``func`` and ``shift``
+     - fail, 6 negative slacks each: hold -125.2 ps; across the boundaries -5.0 ps into
+       ``u_lane0`` and -19.5 to -29.0 ps out of lanes 2 to 5
+   * - ``scripts/check_budgets.py`` on the routed lane
+     - passes with version 1 and with version 2 (worst sum 801 ps, ``tup_row``)
+   * - ``scripts/four_state.sh``, lane floorplan, lane clock report, lane scan shift
+     - pass (run by ``make signoff``)
+
+The top's share of each lane path, written by the SS ``func`` flat run
+(``scripts/budget_shares.tcl``), worst over the eight lanes::
+
+    rst_n                in        612.5   u_lane7/rst_n
+    tup_key              in        588.3   u_lane4/tup_key[5]
+    tup_row              in        572.4   u_lane4/tup_row[17]
+    tup_op               in        514.4   u_lane3/tup_op[2]
+    tup_slot             in        504.0   u_lane3/tup_slot[6]
+    res_credit           in        395.7   u_lane0/res_credit
+    tup_valid            in        392.2   u_lane3/tup_valid
+    tup_credit           out       481.9   u_lane3/tup_credit[0]
+    res_key              out       468.8   u_lane7/res_key[4]
+    res_valid            out       458.2   u_lane0/res_valid
+    res_build_row        out       408.3   u_lane7/res_build_row[3]
+    res_probe_row        out       404.1   u_lane7/res_probe_row[26]
+    res_kind             out       394.0   u_lane0/res_kind[2]
+    scan_in              in        734.0   u_lane5/scan_in[1]
+    scan_out             out       721.9   u_lane1/scan_out[1]
+
+From these the lane budget's version 2 was set (mariestad-hj specification, section Lane budgets).

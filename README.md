@@ -33,13 +33,13 @@ on the SRAM's typical-only view are estimates.
 | lane hold slack | 0 at SS and FF | +23.5 ps SS, +6.9 ps FF | lane-05 |
 | lane DRC, LVS | clean | router 0 violations, sign-off drc and lvs pass | lane-05 |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures in `runs/signoff.csv` | lane-05 |
-| lane budgets | each path within 910 ps | worst 719 ps (`scan_out`), `scripts/check_budgets.py` on the routed lane | lane-05 |
+| lane budgets | each path within 910 ps | version 2 (frozen, from top-09's flat run): worst 801 ps (`tup_row`), `scripts/check_budgets.py` on the routed lane | lane-05, top-09 |
 | top floorplan | lanes R0 north, MX south, channels at most 12 um | check passes on the placement: channels 11.88 um, pins on their edges | top-07 |
-| top clock tree | lanes clocked by their insertion delay | lane pins 385 ps against a target of 377, 1 ps apart; register tree 312 to 779 ps | top-08 |
-| top setup slack | 0 | -106.3 ps at global route, TNS -23.1 ns | top-08 |
-| top hold slack | 0 at SS and FF | -95.4 ps SS, -117.2 ps FF at global route | top-08 |
+| top clock tree | lanes clocked by their insertion delay | routed, SS: lane pins 325.6 ps against registers' mean 535.4 ps less 186 ps insertion; registers 482.6 to 724.8 ps, port-path registers up to 189.4 ps from the mean (limit 46.9), check fails | top-09 |
+| top setup slack | 0 | -75.8 ps routed and extracted, TNS -9.5 ns | top-09 |
+| top hold slack | 0 at SS and FF | -104.0 ps SS, -125.2 ps FF, routed and extracted | top-09 |
 | top routing, sign-off | SIGNOFF PASS | global route without overflow; detailed route down to 1 violation after three hours, not finished; GDS and sign-off open | top-08 |
-| scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains, shift simulation passes on the placed top | lane-05, top-08 |
+| scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains (longest 1,303), shift simulation passes on the final netlists | lane-05, top-09 |
 | four-state | no unknown control output after reset | passes (797 core cycles, 74 ring cycles) | `scripts/four_state.sh` |
 | SLVT share | at most 35% per level | 0.2% lane, 1.8% top | lane-05, top-08 |
 | static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top open | lane-05 |
