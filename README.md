@@ -10,6 +10,8 @@ eight times around the shared top logic of `mariestad_hj`.
 
 ![routed lane](runs/hj_lane_routed.png)
 
+![routed top](runs/mariestad_hj_routed.png)
+
 The design is not signed off. The open items stand in `signoff/pending`.
 
 ## Targets and results
@@ -38,15 +40,17 @@ on the SRAM's typical-only view are estimates.
 | top clock tree | lanes clocked by their insertion delay | routed, SS: lane pins 325.6 ps against registers' mean 535.4 ps less 186 ps insertion; registers 482.6 to 724.8 ps, port-path registers up to 189.4 ps from the mean (limit 46.9), check fails | top-09 |
 | top setup slack | 0 | -75.8 ps routed and extracted, TNS -9.5 ns | top-09 |
 | top hold slack | 0 at SS and FF | -104.0 ps SS, -125.2 ps FF, routed and extracted | top-09 |
-| top routing, sign-off | SIGNOFF PASS | global route without overflow; detailed route down to 1 violation after three hours, not finished; GDS and sign-off open | top-08 |
+| top routing, sign-off | SIGNOFF PASS | routed to GDS, no global overflow, 4 router violations after seven detailed-route iterations; whole sign-off run fails on the items in `signoff/pending` | top-09 |
 | scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains (longest 1,303), shift simulation passes on the final netlists | lane-05, top-09 |
 | four-state | no unknown control output after reset | passes (797 core cycles, 74 ring cycles) | `scripts/four_state.sh` |
 | SLVT share | at most 35% per level | 0.2% lane, 1.8% top | lane-05, top-08 |
 | static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top open | lane-05 |
 
-The RTL is frozen at commit `d7a6501` (the specification, section RTL freeze). The top is not
-signed off, and `signoff/pending` lists every open item with its figure. `make signoff` is written
-but has not yet been run from a clean checkout.
+The RTL is frozen at commit `d7a6501` (the specification, section RTL freeze). The lane budget is
+frozen at its version 2 (the specification, section Lane budgets). The top is not signed off, and
+`signoff/pending` lists every open item with its figure. `make signoff` ran from a clean checkout
+(top-09) through both levels and all its steps; two defects it showed were then mended (the final
+stage was run again by hand), and a clean run at the current commit has not been made since.
 
 ## Documents
 
