@@ -215,3 +215,44 @@ The top's share of each lane path, written by the SS ``func`` flat run
     scan_out             out       721.9   u_lane1/scan_out[1]
 
 From these the lane budget's version 2 was set (mariestad-hj specification, section Lane budgets).
+
+What the next pass changes
+--------------------------
+
+- ``flow/cts_top.tcl``: the late leaves of the register tree move up the tree as in the second
+  probe above, and the branch's nets are named apart from their buffers where they are made.
+- The setup paths into clock gate enables (worst now the sketch's ``u_min_gate``, -75.8 ps) and
+  the top's ``scan_in`` ports in ``func``.
+- Hold at the ports and on the late leaves, once the leaves are mended.
+- Slew: up to 494.8 ps against 320 ps on the final database.
+- The lane is rebuilt against budget version 2.
+
+The whole sign-off run of the top
+---------------------------------
+
+``signoff run signoff/mariestad_hj.toml -j 12 --record`` on the second final database, in the same
+scratch checkout, reported in this order (the pending rows then still named top-08, so each check
+that passed all its items reads FAIL for a row with nothing under it)::
+
+    PASS  size         2 of 2 items passed, 74 s
+    FAIL  structure    7 of 8 items passed, 79 s        (pending row only)
+    PASS  design       14 of 14 items passed, 83 s
+    PASS  bench        16 of 16 items passed, 102 s
+    FAIL  equiv        6 of 7 items passed, 183 s       (pending row only)
+    PASS  coverage     3 of 3 items passed, 195 s
+    FAIL  antenna      0 of 1 items passed, 198 s       (pending row only; no antenna rules)
+    FAIL  gatesim      24 of 25 items passed, 382 s     (pending row only)
+    FAIL  placement    4 of 5 items passed, 595 s       (pending row only)
+    PASS  mutants      2 of 2 items passed, 664 s
+    FAIL  rtl          6 of 7 items passed, 928 s       (pending row only)
+    FAIL  lvs          7 of 8 items passed, 1689 s      (pending row only)
+    OPEN  crossings    6 of 7 items passed, 1807 s
+    FAIL  grid         7 of 8 items passed, 2002 s      (pending row only)
+    FAIL  macros       7 of 8 items passed, 2158 s      (pending row only)
+
+``crossings`` fails on its own: the ``[[crossing]]`` entry of scheme ``other`` for ``core_rst``
+and ``ring_rst`` in ``shift`` matches nothing, since the run searches only ``func``, where the
+reset entry takes both. The deck's DRC over 364 windows, the timing, power, IR and the remaining
+checks had not reported when the working time ended (about 230 windows done after 45 minutes), so
+the run left no verdict and ``runs/signoff.csv`` holds no figures of the top. ``signoff/pending``
+lists those checks as unknown.
