@@ -250,9 +250,18 @@ that passed all its items reads FAIL for a row with nothing under it)::
     FAIL  grid         7 of 8 items passed, 2002 s      (pending row only)
     FAIL  macros       7 of 8 items passed, 2158 s      (pending row only)
 
+Later, after 4,558 to 4,624 s::
+
+    FAIL  drc          3 of 4 items passed, 4558 s      (pending row only; 364 of 1,817 windows)
+    FAIL  parasitics   3 of 4 items passed, 4620 s      (pending row only)
+    OPEN  electrical   7 of 13 items passed, 4621 s     slew: 1,097 pins over 320 ps at SS, worst 494.8 ps
+    OPEN  slack        22 of 30 items passed, 4624 s    setup -75.8 ps SS; output setup -34.0 ps
+                                                        (scan_out[0]); hold -104.0 SS, -118.4 TT,
+                                                        -125.2 ps FF
+    FAIL  corners      11 of 12 items passed, 4624 s    (pending row only)
+
 ``crossings`` fails on its own: the ``[[crossing]]`` entry of scheme ``other`` for ``core_rst``
 and ``ring_rst`` in ``shift`` matches nothing, since the run searches only ``func``, where the
-reset entry takes both. The deck's DRC over 364 windows, the timing, power, IR and the remaining
-checks had not reported when the working time ended (about 230 windows done after 45 minutes), so
-the run left no verdict and ``runs/signoff.csv`` holds no figures of the top. ``signoff/pending``
+reset entry takes both. Power, IR, routing, clocks, SDC, constrained, exceptions, levels and record
+had not reported when the working time ended, so the run left no verdict and ``runs/signoff.csv`` holds no figures of the top. ``signoff/pending``
 lists those checks as unknown.
