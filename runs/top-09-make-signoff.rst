@@ -114,7 +114,7 @@ Before this run, a script that mends the router's last violations on the routed 
 on a copy of the routed lane (one thread): it removed the wires of one net and ran
 ``detailed_route`` again, which keeps every other wire. The router ran pin access again (15
 minutes), and its first iteration visited every worker box of the design (35 minutes) and left 33
-violations where there had been none; the session ended during the second iteration. So a repair
+violations where there had been none; the run was cut off during the second iteration. So a repair
 in a session of its own is neither quick nor clean at this size. The script was not committed, and
 the top's detailed route stays bounded at seven iterations.
 
@@ -259,9 +259,10 @@ Later, after 4,558 to 4,624 s::
                                                         (scan_out[0]); hold -104.0 SS, -118.4 TT,
                                                         -125.2 ps FF
     FAIL  corners      11 of 12 items passed, 4624 s    (pending row only)
+    FAIL  power        4 of 5 items passed, 4818 s      (pending row only)
 
 ``crossings`` fails on its own: the ``[[crossing]]`` entry of scheme ``other`` for ``core_rst``
 and ``ring_rst`` in ``shift`` matches nothing, since the run searches only ``func``, where the
-reset entry takes both. Power, IR, routing, clocks, SDC, constrained, exceptions, levels and record
-had not reported when the working time ended, so the run left no verdict and ``runs/signoff.csv`` holds no figures of the top. ``signoff/pending``
+reset entry takes both. IR, routing, clocks, SDC, constrained, exceptions, levels and record
+had not reported when this record was written, so the run left no verdict and ``runs/signoff.csv`` holds no figures of the top. ``signoff/pending``
 lists those checks as unknown.
