@@ -77,8 +77,10 @@ proc branch_buffer {master name point input output} {
   return $inst
 }
 
+# A branch net takes its buffer's name with the suffix _net, since a Verilog module can't hold a net
+# and an instance of one name (top-09's netlist could not be read).
 proc branch_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -87,6 +89,139 @@ proc mean_arrival {pins} {
   set times [lmap pin $pins {get_property $pin arrival_max_rise}]
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
+
+# late leaves of the register tree
+# On the long, thin die the tree builder leaves a few leaves late: in top-09, 82 registers on eight
+# leaves came 60 to 160 ps after the leaves' median arrival (621 ps), while the other leaves spanned
+# about 70 ps (runs/top-09-make-signoff.rst). Each leaf whose mean arrival lies more than LATE_LEAF
+# ps after the median of the leaves has its buffer's input moved: to the net that feeds the nearest
+# on-time leaf's buffer if one lies within 30 um, else up its own branch by one level for every 30
+# ps late. A probe of these moves on top-09's tree brought those leaves to 614 to 634 ps.
+set late_leaf 40
+set near_leaf 30.0
+set level_delay 30.0
+
+proc leaf_buffer {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return $inst
+}
+
+proc buffer_input_net {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    return NULL
+  }
+  return [$input getNet]
+}
+
+proc leaf_means {source} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [tree_source $net] eq $source} {
+      dict lappend leaves [$net getName] $pin
+    }
+  }
+  set means [dict create]
+  dict for {name pins} $leaves {
+    dict set means $name [mean_arrival $pins]
+  }
+  return $means
+}
+
+proc move_late_leaves {source} {
+  set block [ord::get_db_block]
+  set means [leaf_means $source]
+  if {[dict size $means] < 2} {
+    puts "late leaves: [dict size $means] leaves on [$source getName], none moved"
+    return
+  }
+  set sorted [lsort -real [dict values $means]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set on_time {}
+  set late {}
+  dict for {name mean} $means {
+    set buffer [leaf_buffer [$block findNet $name]]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    if {$mean - $median > $::late_leaf} {
+      lappend late $name $buffer $mean
+    } elseif {$median - $mean <= $::late_leaf} {
+      lappend on_time $buffer
+    }
+  }
+  puts [format "late leaves on %s: %d leaves, median %.0f ps, %d more than %d ps late" \
+    [$source getName] [dict size $means] $median [expr {[llength $late] / 3}] $::late_leaf]
+  set moved {}
+  foreach {name buffer mean} $late {
+    lassign [$buffer getLocation] x y
+    set nearest NULL
+    set nearest_distance 0
+    foreach other $on_time {
+      lassign [$other getLocation] ox oy
+      set distance [ord::dbu_to_microns [expr {abs($ox - $x) + abs($oy - $y)}]]
+      if {$nearest eq "NULL" || $distance < $nearest_distance} {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    set from [buffer_input_net $buffer]
+    if {$nearest ne "NULL" && $nearest_distance <= $::near_leaf} {
+      set to [buffer_input_net $nearest]
+      set how [format "to the parent of %s, %.1f um away" [$nearest getName] $nearest_distance]
+    } else {
+      set levels [expr {max(1, int(($mean - $median) / $::level_delay))}]
+      set to $from
+      set climbed 0
+      while {$climbed < $levels} {
+        set driver [leaf_buffer $to]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set up [buffer_input_net $driver]
+        if {$up eq "NULL" || $up eq $source} {
+          break
+        }
+        set to $up
+        incr climbed
+      }
+      set how "up its branch by $climbed of $levels levels"
+    }
+    if {$to eq "NULL" || $to eq $from} {
+      puts [format "  %s %.0f ps: left, no net to move to" $name $mean]
+      continue
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $to
+    lappend moved $name $mean $how [$to getName]
+  }
+  estimate_parasitics -placement
+  set after [leaf_means $source]
+  foreach {name mean how to} $moved {
+    puts [format "  %s %.0f ps, %s (%s): %.0f ps" $name $mean $how $to [dict get $after $name]]
+  }
+}
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+foreach clock_port {clk} {
+  move_late_leaves [[ord::get_db_block] findNet $clock_port]
+}
+
 
 # Puts buffers one by one between a clock net and a load on it, near the load, until the mean
 # arrival at the pins is nearest to the target. Returns the mean arrival and the buffer count.
