@@ -15,9 +15,11 @@ repair_design
 # Both repairs are bounded at the top: at the clock tree, setup repair ran 1,197 iterations in
 # 13 minutes and stopped at -79 ps on the skid clock gates' enables, and hold repair did not
 # converge on the register tree's skew. The buffer bound stops hold repair with RSZ-0060, an
-# error, which is caught so the stage goes on.
+# error, which is caught so the stage goes on. With the late leaves moved (flow/cts_top.tcl),
+# hold repair here reached its first bound of 5% (3,180 buffers) at -33 ps on SS scan paths and
+# left the ring clock's lane inputs at -88 ps at FF unrepaired, so the bound is 10%.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_iterations 300 -repair_tns 20 -verbose
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_iterations 2000 -max_buffer_percent 5 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_iterations 4000 -max_buffer_percent 10 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 repair_design -slew_margin 10 -cap_margin 10
