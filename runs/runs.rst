@@ -78,6 +78,16 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - 0 (router), deck clean
      - 3,251.4
      - lane-05-rebuild-views-and-signoff-pass.rst
+   * - lane-06
+     - ``hj_lane``
+     - GDS and whole sign-off on budget version 2, SIGNOFF PASS
+     - +16.4
+     - 0
+     - +23.9 at SS, +6.2 at FF
+     - 0
+     - 0 (router), deck clean
+     - 3,251.4
+     - lane-06-budget-v2.rst
    * - top-01
      - ``mariestad_hj``
      - detailed placement
