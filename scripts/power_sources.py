@@ -14,6 +14,7 @@ LAYER = "M9"
 NETS = ["VDD", "VSS"]
 PITCH = 50.0
 PAD = 16.0
+SPREAD = 4.0
 BEGIN = "# bump sources begin"
 END = "# bump sources end"
 TABLE = re.compile(r"^\s*\[\[?\s*[A-Za-z0-9_.-]+\s*\]\]?\s*(#.*)?$")
@@ -118,6 +119,12 @@ def site_grid(die):
             for row in range(rows) for column in range(columns)]
 
 
+def spread_steps():
+    # offsets from the pad's centre, SPREAD apart and SPREAD / 2 inside its edges
+    count = int(PAD // SPREAD)
+    return [-PAD / 2 + SPREAD / 2 + index * SPREAD for index in range(count)]
+
+
 def place_points(die, dbu, straps, offsets):
     points = {net: [] for net in NETS}
     sites = {net: 0 for net in NETS}
@@ -135,17 +142,27 @@ def place_points(die, dbu, straps, offsets):
                 left_out[net].append((x, y))
                 continue
 
-            # one point on each strap's centre line
+            # points along each strap's centre line under the pad
+            # The pad meets a strap over the 16 um that it covers, so the site is spread over that
+            # length, one point every SPREAD um. A single point at the pad's centre took a bump's
+            # whole current there, and read the top's drop at 5.2% (top-10).
             found = []
             for box in straps[net]:
                 if not overlaps(box, pad):
                     continue
-                if vertical(box):
-                    point = (on_grid((box[0] + box[2]) / 2, dbu), on_grid(y, dbu))
-                else:
-                    point = (on_grid(x, dbu), on_grid((box[1] + box[3]) / 2, dbu))
-                if point not in found:
-                    found.append(point)
+                for step in spread_steps():
+                    if vertical(box):
+                        along = y + step
+                        if not box[1] <= along <= box[3]:
+                            continue
+                        point = (on_grid((box[0] + box[2]) / 2, dbu), on_grid(along, dbu))
+                    else:
+                        along = x + step
+                        if not box[0] <= along <= box[2]:
+                            continue
+                        point = (on_grid(along, dbu), on_grid((box[1] + box[3]) / 2, dbu))
+                    if point not in found:
+                        found.append(point)
             sites[net] += 1
             if not found:
                 uncovered.append("%s site (%.3f, %.3f)" % (net, x, y))
