@@ -75,3 +75,116 @@ then later), not in repair.
 The worst FF hold paths are ``ring_clk``'s into lane 0 (``ring_in_data``, -58 to -68 ps) and a
 lane's ``scan_in``: the 17 delay buffers that put the ring registers at the lanes' branch at SS
 do not track it at FF. The worst SS hold paths are scan inputs (-22 to -41 ps).
+
+Detailed route and final
+------------------------
+
+The route (14 threads) took 4,302 s and reached no violation in its seventh iteration::
+
+    [INFO DRT-0199]   Number of violations = 27515.
+    [INFO DRT-0199]   Number of violations = 5115.
+    [INFO DRT-0199]   Number of violations = 3602.
+    [INFO DRT-0199]   Number of violations = 195.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final stage (291 s) renamed no net, since the branch's nets are now named apart where they
+are made, and read::
+
+    final: 63235 cells, utilization 66.7%, SLVT 2.1%
+    final ss: setup -120.3 ps (TNS -6463.2), hold -25.4 ps (TNS -2795.1)
+    final ff: setup 46.1 ps (TNS 0.0), hold -53.4 ps (TNS -10815.0)
+
+against top-09's setup -75.8 ps (TNS -9.5 ns) and hold -104.0 ps SS, -125.2 ps FF: hold is four
+times nearer at SS and twice at FF, setup TNS a third lower, and the worst setup path moved to
+the merge's skid gate.
+
+``make signoff`` in the fresh clone
+-----------------------------------
+
+With every stage up to date, ``make signoff JOBS=10 LANE_JOBS=2`` at commit ``9a542f0`` found
+nothing to rebuild at either level and ran ``scripts/signoff.sh`` through (77 minutes). It ends
+with ``8 passed, 6 failed``: the top's clock report, the four flat runs and the top's sign-off run.
+
+The project's own checks (``build/signoff/*.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan, lane and top
+     - pass
+   * - clock report, lane
+     - passes
+   * - clock report, top
+     - fails. SS: registers 501.0 to 587.9 ps (mean 540.9 ps; top-09 482.6 to 724.8 ps), port-path
+       registers up to 47.0 ps from the mean (``u_front.u_ingress.skid_data[18]``) against 46.9 ps.
+       FF: 303.7 to 375.5 ps, port-path registers within 41.4 ps. Lane clock pins at SS: lanes 0, 1,
+       6 and 7 at 355.6 to 361.4 ps, lanes 2 to 5 at 290.4 to 295.7 ps, against a target of 354 ps
+   * - budgets (version 2) on the routed lane
+     - passes
+   * - flat timing, SS ``func``
+     - fails: whole design setup -104.0 ps (``out_tready`` to the skid gate), hold -40.8 ps; across
+       the boundaries setup into ``u_lane4`` -12.7 ps, hold out of lanes 2 to 5 -37.0 to -40.8 ps
+       into the merge queues' first entries; test pins' port paths setup -93.7 ps
+   * - flat timing, SS ``shift``
+     - fails: setup +222.5 ps, hold -40.8 ps
+   * - flat timing, FF ``func`` and ``shift``
+     - fail: hold -34.7 ps; out of lanes 2 to 5 -32.1 to -34.7 ps, into lanes 0, 1 and 6 -8.5 to
+       -19.2 ps
+   * - scan shift, lane and top
+     - pass: top 48 chains, longest 1,303 flops, 23,854 output bits checked
+   * - four-state simulation
+     - passes
+   * - lane sign-off
+     - SIGNOFF PASS
+
+The whole sign-off run of the top (``signoff run -j 10 --record``, 4,279 s)::
+
+    PASS  size, structure, design, bench, equiv, coverage, crossings, gatesim, rtl, mutants, grid,
+          placement, lvs, macros, power, parasitics, corners, drc (364 windows), exceptions,
+          constrained, sdc, routing, levels, goals
+    OPEN  electrical   slew over 320 ps: 881 pins at SS, 774 at TT, 1,197 at FF; worst 422.5 ps SS
+                       (_44954_/A2), 443.2 ps FF (u_front.u_dispatch.bus_row[126] SE)
+    OPEN  slack        setup -123.1 ps SS (366 endpoints, -6.5 ns), -18.0 ps TT; output setup
+                       -27.0 ps (scan_out[4]); hold -25.4 ps SS, -23.9 ps TT, -54.9 ps FF
+                       (1,086 endpoints, -10.9 ns; scan_in[19] into u_lane4/scan_in[3])
+    OPEN  clocks       port skew 46.96 ps against 46.9 ps (SS); clock slew 76.4 ps against 60 ps
+                       at TT on 2 pins (u_front.u_ingress.skid_keep[28])
+    FAIL  ir           drop 5.23% VDD (36.6 mV at u_lane3), 5.53% VSS (38.7 mV at u_lane5), limit 2%
+    SIGNOFF FAIL mariestad_hj: 24 passed; failed: ir; open: slack, clocks, electrical
+
+Every check now reports: the checks that top-09's run had not reached (IR, routing, clocks, SDC,
+constrained, exceptions, levels, record) took 47 to 71 minutes here. ``runs/signoff.csv`` now
+holds the top's figures.
+
+Static drop
+-----------
+
+The drop that ``ir`` reports is read at the lane instances, each a single node that takes the
+lane's whole current (``ir/VDD.voltage.csv``): 20 to 37 mV across the eight lanes, while the top's
+own cells read at most 20.3 mV (2.9%) on VDD and 17.4 mV on VSS. The bump sources were one point
+on one strap at each 16 um pad's centre, where the plan spreads each bump over the straps under
+its pad. ``scripts/power_sources.py`` now puts four points along each strap under the pad, 4 um
+apart. ``signoff run --only ir`` with those sources, on the same layout (959 s)::
+
+    fail drop/VDD: 3.5693 % (at most 2), 25 mV at u_lane4 (669.636, 42.843)
+    fail drop/VSS: 3.942 % (at most 2), 27.6 mV at u_lane2 (494.676, 182.493)
+
+The top's own cells then read at most 10.0 mV (1.4%) on VDD and 9.5 mV (1.4%) on VSS, and the lane
+nodes 15 to 28 mV. How the lanes' current reaches the lanes' own M6 pins is the question for the
+next pass: the lanes take it at one point in this analysis.
+
+What the next pass changes
+--------------------------
+
+- The lanes' clock branch: lanes 2 to 5, on the columns nearest the branch's root, are clocked
+  about 60 ps before lanes 0, 1, 6 and 7; each column buffer is to be delayed to the target. This
+  is the hold out of lanes 2 to 5 and the setup into lane 4.
+- The merge's skid and result clock gates: ``out_tready``'s 610 ps budget leaves the gate no time,
+  since its clock comes before the registers' mean; their clock is to move nearer the mean.
+- ``ring_clk``'s delay chain is set at SS only and leaves FF hold at the lanes' ring inputs.
+- Slew: repair after global route, on routed estimates.
+- The lanes' current in the top's drop analysis.

@@ -16,8 +16,9 @@ The design is not signed off. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named beside them (records in `runs/`), made from commits on this branch;
-the lane's from commit `2900b6f` and earlier, whose lane flow is unchanged since. Timing is at SS
+Figures come from the runs named beside them (records in `runs/`), made from commits on this branch:
+lane-06 and top-10 from a fresh clone, the lane at commit `c3bbc90` and the top at `abff611`, whose
+flow files are those of the current commit. Timing is at SS
 (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty. Figures that rest
 on the SRAM's typical-only view are estimates.
 
@@ -26,31 +27,34 @@ on the SRAM's typical-only view are estimates.
 | core clock | 938 ps | 938 ps at both levels, no relaxed period | all |
 | probe throughput | at least 3.95 probes a cycle | 3.96 | bench `+test=workload` |
 | cold-probe latency | at most 15 cycles | 13 | bench `+test=latency` |
-| bench runs | all pass | 12 of 12 on RTL and on the lane's netlists (`gatesim`) | lane-05 |
+| bench runs | all pass | 12 of 12 on RTL and on the lane's netlists (`gatesim`) | lane-06, top-10 |
 | coverage | 90% of lines and branches | lane 100% and 100%; top 99.6% and 98.9% | `signoff --only coverage` |
 | mutants | every survivor answered | lane 29 of 30 caught, top 27 of 30; the rest listed in `doc/mutants.rst` | `signoff --only mutants` |
-| size | about 185,000 cells | 187,300 at synthesis (top 43,852 + 8 x 17,931), `HOT_KEYS` = 8 | top-07, lane-02 |
-| lane outline | 2:1 at 54% | 163.08 x 81.54 um (13,298 um2), 52.9% routed | lane-05 |
-| lane setup slack | 0 | +22.2 ps, routed and extracted | lane-05 |
-| lane hold slack | 0 at SS and FF | +23.5 ps SS, +6.9 ps FF | lane-05 |
-| lane DRC, LVS | clean | router 0 violations, sign-off drc and lvs pass | lane-05 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures in `runs/signoff.csv` | lane-05 |
-| lane budgets | each path within 910 ps | version 2 (frozen, from top-09's flat run): worst 801 ps (`tup_row`), `scripts/check_budgets.py` on the routed lane | lane-05, top-09 |
+| size | about 185,000 cells | 187,252 at synthesis (top 43,844 + 8 x 17,926), `HOT_KEYS` = 8 | top-10, lane-06 (sign-off `synth_cells`) |
+| lane outline | 2:1 at 54% | 163.08 x 81.54 um (13,298 um2), 52.9% routed | lane-06 |
+| lane setup slack | 0 | +16.4 ps, routed and extracted | lane-06 |
+| lane hold slack | 0 at SS and FF | +23.9 ps SS, +6.2 ps FF | lane-06 |
+| lane DRC, LVS | clean | router 0 violations, sign-off drc and lvs pass | lane-06 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (lock not applicable in the fresh clone), figures in `runs/signoff.csv` | lane-06 |
+| lane budgets | each path within 910 ps | version 2 (frozen, from top-09's flat run), built against it: worst 801 ps (`tup_row`), `scripts/check_budgets.py` on the routed lane | lane-06 |
 | top floorplan | lanes R0 north, MX south, channels at most 12 um | check passes on the placement: channels 11.88 um, pins on their edges | top-07 |
-| top clock tree | lanes clocked by their insertion delay | routed, SS: lane pins 325.6 ps against registers' mean 535.4 ps less 186 ps insertion; registers 482.6 to 724.8 ps, port-path registers up to 189.4 ps from the mean (limit 46.9), check fails | top-09 |
-| top setup slack | 0 | -75.8 ps routed and extracted, TNS -9.5 ns | top-09 |
-| top hold slack | 0 at SS and FF | -104.0 ps SS, -125.2 ps FF, routed and extracted | top-09 |
-| top routing, sign-off | SIGNOFF PASS | routed to GDS, no global overflow, 4 router violations after seven detailed-route iterations; whole sign-off run fails on the items in `signoff/pending` | top-09 |
-| scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains (longest 1,303), shift simulation passes on the final netlists | lane-05, top-09 |
+| top clock tree | lanes clocked by their insertion delay | routed, SS: registers 501.0 to 587.9 ps (mean 540.9); lane pins 355.6 to 361.4 ps (lanes 0, 1, 6, 7) and 290.4 to 295.7 ps (lanes 2 to 5) against 354 ps; port skew 46.96 ps against 46.9, check fails | top-10 |
+| top setup slack | 0 | -123.1 ps at SS (sign-off), TNS -6.5 ns, worst from `out_tready` into a skid clock gate | top-10 |
+| top hold slack | 0 at SS and FF | -25.4 ps SS, -54.9 ps FF (sign-off) | top-10 |
+| top routing, sign-off | SIGNOFF PASS | routed to GDS, no global overflow, 0 router violations; sign-off routing and drc pass; whole sign-off run: 24 checks pass, slack, clocks, electrical and ir fail (`signoff/pending`) | top-10 |
+| scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains (longest 1,303), shift simulation passes on the final netlists | lane-06, top-10 |
 | four-state | no unknown control output after reset | passes (797 core cycles, 74 ring cycles) | `scripts/four_state.sh` |
-| SLVT share | at most 35% per level | 0.2% lane, 1.8% top | lane-05, top-08 |
-| static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top open | lane-05 |
+| SLVT share | at most 35% per level | 0.2% lane, 2.1% top | lane-06, top-10 |
+| static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top fails: 3.6% VDD, 3.9% VSS read at the lane instances, the top's own cells within 1.4% | lane-06, top-10 |
 
 The RTL is frozen at commit `d7a6501` (the specification, section RTL freeze). The lane budget is
-frozen at its version 2 (the specification, section Lane budgets). The top is not signed off, and
-`signoff/pending` lists every open item with its figure. `make signoff` ran from a clean checkout
-(top-09) through both levels and all its steps; two defects it showed were then mended (the final
-stage was run again by hand), and a clean run at the current commit has not been made since.
+frozen at its version 2 (the specification, section Lane budgets), and lane-06 is built against
+it. The top is not signed off, and `signoff/pending` lists every open item with its figure. In a
+fresh clone (top-10), the stage targets built the lane at commit `c3bbc90` and the top at
+`39dbc3c` and `abff611`, and `make signoff` at `9a542f0` then found every stage up to date and ran
+both whole sign-off runs and the own checks through; it fails on the items in `signoff/pending`.
+One uninterrupted `make signoff` from an empty `build/` has not been timed (about three hours on
+the machine of top-10).
 
 ## Documents
 
