@@ -177,6 +177,17 @@ The top's own cells then read at most 10.0 mV (1.4%) on VDD and 9.5 mV (1.4%) on
 nodes 15 to 28 mV. How the lanes' current reaches the lanes' own M6 pins is the question for the
 next pass: the lanes take it at one point in this analysis.
 
+Slew
+----
+
+A scratch session on ``final.odb`` with the flow's ``final.spef`` at SS and FF (one thread, not
+committed) counted 1,448 input pins over 320 ps on 242 nets. Most sit on the scan enable's
+distribution: repair buffers (``wire*``, ``load_slew*``, BUFx24) that each drive 59 to 106 SE
+pins, such as ``net18680`` (106 pins, 64 over); the rest are data nets of up to 72 loads behind
+smaller repair buffers. They met the limit on placement-estimated wires, where ``repair_design``
+ran, and miss it once routed. Neither the Liberty nor the SDC bounds fanout, so repair leaves such
+nets whole.
+
 What the next pass changes
 --------------------------
 
@@ -186,5 +197,5 @@ What the next pass changes
 - The merge's skid and result clock gates: ``out_tready``'s 610 ps budget leaves the gate no time,
   since its clock comes before the registers' mean; their clock is to move nearer the mean.
 - ``ring_clk``'s delay chain is set at SS only and leaves FF hold at the lanes' ring inputs.
-- Slew: repair after global route, on routed estimates.
+- Slew: a fanout bound for repair, and the scan enable's tree built with it.
 - The lanes' current in the top's drop analysis.
