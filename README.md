@@ -37,7 +37,7 @@ on the SRAM's typical-only view are estimates.
 | lane DRC, LVS | clean | router 0 violations, sign-off drc and lvs pass | lane-06 |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (lock not applicable in the fresh clone), figures in `runs/signoff.csv` | lane-06 |
 | lane budgets | each path within 910 ps | version 2 (frozen, from top-09's flat run), built against it: worst 801 ps (`tup_row`), `scripts/check_budgets.py` on the routed lane | lane-06 |
-| top floorplan | lanes R0 north, MX south, channels at most 12 um | check passes on the placement: channels 11.88 um, pins on their edges | top-07 |
+| top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes on the final layout: channels 11.88 um, 991 signal ports on their edges | top-10 |
 | top clock tree | lanes clocked by their insertion delay | routed, SS: registers 501.0 to 587.9 ps (mean 540.9); lane pins 355.6 to 361.4 ps (lanes 0, 1, 6, 7) and 290.4 to 295.7 ps (lanes 2 to 5) against 354 ps; port skew 46.96 ps against 46.9, check fails | top-10 |
 | top setup slack | 0 | -123.1 ps at SS (sign-off), TNS -6.5 ns, worst from `out_tready` into a skid clock gate | top-10 |
 | top hold slack | 0 at SS and FF | -25.4 ps SS, -54.9 ps FF (sign-off) | top-10 |
