@@ -181,8 +181,9 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - top-09-make-signoff.rst
    * - top-10
      - ``mariestad_hj``
-     - GDS, whole sign-off run by ``make signoff`` in a fresh clone (SIGNOFF FAIL on ir, then
-       OPEN items slack, clocks, electrical); late leaves moved, hold repair to 10%
+     - GDS, whole sign-off run by ``make signoff`` in a fresh clone: SIGNOFF FAIL on ir, then with
+       spread bump sources and the items listed SIGNOFF OPEN (ir, slack, clocks, electrical);
+       late leaves moved, hold repair to 10%
      - -123.1 (sign-off)
      - -6.5
      - -25.4 at SS, -54.9 at FF (TNS -10.9 ns)

@@ -199,3 +199,20 @@ What the next pass changes
 - ``ring_clk``'s delay chain is set at SS only and leaves FF hold at the lanes' ring inputs.
 - Slew: a fanout bound for repair, and the scan enable's tree built with it.
 - The lanes' current in the top's drop analysis.
+
+``make signoff`` again, with the items listed
+---------------------------------------------
+
+Commit ``5b21c3d`` carries the spread bump sources and the pending rows from the run above.
+``make signoff JOBS=10 LANE_JOBS=2`` at that commit, in the same clone with every stage up to
+date, ran ``scripts/signoff.sh`` through again (73 minutes) with the same own-check results
+(``8 passed, 6 failed``: the top's clock report and the four flat runs fail as above, and the top's
+sign-off run is not a PASS). The lane's whole run read SIGNOFF PASS again. The top's whole run
+(3,948 s) gave the same figures as the first, ``ir`` now with the spread sources::
+
+    OPEN  ir           drop 3.57% VDD (25.0 mV at u_lane4), 3.94% VSS (27.6 mV at u_lane2)
+    SIGNOFF OPEN mariestad_hj (not signed off): 24 passed; open: ir, slack, clocks, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every failure of the top is now on the pending list with its figure. ``runs/signoff.csv`` holds
+the figures of both levels from these runs.

@@ -41,18 +41,19 @@ on the SRAM's typical-only view are estimates.
 | top clock tree | lanes clocked by their insertion delay | routed, SS: registers 501.0 to 587.9 ps (mean 540.9); lane pins 355.6 to 361.4 ps (lanes 0, 1, 6, 7) and 290.4 to 295.7 ps (lanes 2 to 5) against 354 ps; port skew 46.96 ps against 46.9, check fails | top-10 |
 | top setup slack | 0 | -123.1 ps at SS (sign-off), TNS -6.5 ns, worst from `out_tready` into a skid clock gate | top-10 |
 | top hold slack | 0 at SS and FF | -25.4 ps SS, -54.9 ps FF (sign-off) | top-10 |
-| top routing, sign-off | SIGNOFF PASS | routed to GDS, no global overflow, 0 router violations; sign-off routing and drc pass; whole sign-off run: 24 checks pass, slack, clocks, electrical and ir fail (`signoff/pending`) | top-10 |
+| top routing, sign-off | SIGNOFF PASS | routed to GDS, no global overflow, 0 router violations; sign-off routing and drc pass; whole sign-off run at `5b21c3d`: SIGNOFF OPEN, 24 checks pass, slack, clocks, electrical and ir open (`signoff/pending`) | top-10 |
 | scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains (longest 1,303), shift simulation passes on the final netlists | lane-06, top-10 |
 | four-state | no unknown control output after reset | passes (797 core cycles, 74 ring cycles) | `scripts/four_state.sh` |
 | SLVT share | at most 35% per level | 0.2% lane, 2.1% top | lane-06, top-10 |
-| static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top fails: 3.6% VDD, 3.9% VSS read at the lane instances, the top's own cells within 1.4% | lane-06, top-10 |
+| static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top fails: 3.6% VDD, 3.9% VSS read at the lane instances (sign-off run at `5b21c3d`), the top's own cells within 1.4% | lane-06, top-10 |
 
 The RTL is frozen at commit `d7a6501` (the specification, section RTL freeze). The lane budget is
 frozen at its version 2 (the specification, section Lane budgets), and lane-06 is built against
 it. The top is not signed off, and `signoff/pending` lists every open item with its figure. In a
 fresh clone (top-10), the stage targets built the lane at commit `c3bbc90` and the top at
-`39dbc3c` and `abff611`, and `make signoff` at `9a542f0` then found every stage up to date and ran
-both whole sign-off runs and the own checks through; it fails on the items in `signoff/pending`.
+`39dbc3c` and `abff611`, and `make signoff` at `9a542f0` and again at `5b21c3d` found every stage
+up to date and ran both whole sign-off runs and the own checks through: the lane reads SIGNOFF PASS,
+the top SIGNOFF OPEN, and the failing own checks are the items in `signoff/pending`.
 One uninterrupted `make signoff` from an empty `build/` has not been timed (about three hours on
 the machine of top-10).
 
