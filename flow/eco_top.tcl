@@ -171,10 +171,23 @@ proc port_registers {source} {
   return $registers
 }
 
-# Puts a delay buffer between a load and its net, at the load, and takes it out again.
+# the centre of a pin
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Puts a delay buffer between a load and its net, at the load, and takes it out again. A lane's
+# pin is the load's place, not the lane's origin: eco3 of top-12 put the lane input hold buffers
+# at the lanes' origins, which for the mirrored south row is the far corner from the pins (59 of
+# 234 over 50 um from their pin, u_lane7/scan_in[1] -34.7 ps at SS after routing).
 proc insert_delay {load name} {
   set block [ord::get_db_block]
-  lassign [[$load getInst] getLocation] x y
+  if {[[[$load getInst] getMaster] isBlock]} {
+    lassign [pin_center $load] x y
+  } else {
+    lassign [[$load getInst] getLocation] x y
+  }
   set source [$load getNet]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType [$source getSigType]
@@ -536,8 +549,12 @@ puts "register clock pins mended: $moved_pins"
 # south edge port's first cell and a lane pin, whose length is more than one and a half times the
 # distance between its ends, has its buffers spaced along the straight line between them. Their
 # nets are made anew without the extracted wires, which no longer hold.
-proc chain_step {net direction} {
-  # the next buffer along a chain and its far net, or an empty list
+proc chain_step {net direction {ports 0}} {
+  # the next buffer along a chain and its far net, or an empty list; the first step starts on the
+  # port's own net, which holds the port (ports 1), and the later ones on nets without one
+  if {[llength [$net getBTerms]] != $ports} {
+    return {}
+  }
   if {$direction eq "in"} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -545,14 +562,14 @@ proc chain_step {net direction} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+    if {[llength $loads] != 1} {
       return {}
     }
     set inst [[lindex $loads 0] getInst]
     set far [$inst findITerm Y]
   } else {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 - $ports} {
       return {}
     }
     set inst [$driver getInst]
@@ -562,11 +579,6 @@ proc chain_step {net direction} {
     return {}
   }
   return [list $inst [$far getNet]]
-}
-
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc renet {net} {
@@ -595,7 +607,7 @@ if {$port_chains && $signal_layers ne ""} {
     }
     set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
     # the port's own cell stays; the chain runs from it
-    set step [chain_step $net $direction]
+    set step [chain_step $net $direction 1]
     if {![llength $step]} {
       continue
     }
