@@ -31,6 +31,11 @@ ECO2_SIGNAL_LAYERS ?= M2-M7
 # every lane input whose hold slack is under the lanes' margin.
 ECO3_PORT_CHAINS ?= 1
 ECO3_LANE_HOLD_BELOW ?= $(ECO2_LANE_HOLD_MARGIN)
+# A fourth round (eco4) runs as the third on the third's extracted wires, and lets the result
+# gates' registers, which are on the result stream's port paths, come up to 38 ps after the mean
+# (sign-off's limit is 46.9 ps a register), where the earlier rounds stopped at 30 ps: in top-13
+# the result gates of groups 2, 3 and 11 kept their enables 11.7 to 17.2 ps short at SS.
+ECO4_GATE_LATE ?= 38
 BLOCKS ?=
 BLOCK_VIEWS ?=
 BLOCK_FILES = $(foreach block,$(BLOCKS),$(BLOCK_VIEWS)/$(block).lef \
@@ -73,8 +78,9 @@ eco2_SETTINGS = ROUTE_ADJUSTMENT ROUTE_END_ITER FILL_CELLS ECO2_SLEW_MARGIN ECO2
                 ECO2_HOLD_MARGIN ECO2_LANE_HOLD_MARGIN ECO2_SETUP_ITERATIONS ECO2_GATE_SLACK \
                 ECO2_SIGNAL_LAYERS
 eco3_SETTINGS = $(eco2_SETTINGS) ECO3_PORT_CHAINS ECO3_LANE_HOLD_BELOW
+eco4_SETTINGS = $(eco3_SETTINGS) ECO4_GATE_LATE
 final_SETTINGS += FLOW_HOME
-SETTINGS = OUT THREADS $(COMMON_SETTINGS) $(sort $(foreach stage,synth floorplan pdn scan gplace stitch placed cts grt route eco eco2 eco3 final,$($(stage)_SETTINGS)))
+SETTINGS = OUT THREADS $(COMMON_SETTINGS) $(sort $(foreach stage,synth floorplan pdn scan gplace stitch placed cts grt route eco eco2 eco3 eco4 final,$($(stage)_SETTINGS)))
 export $(SETTINGS)
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
@@ -83,7 +89,7 @@ COMMON_TCL = flow/setup.tcl flow/report.tcl $(SDC_FUNC)
 
 .PHONY: synth floorplan pdn scan gplace stitch place image views early clean-level FORCE
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-gplace lane-stitch lane-place lane-image lane-early
-.PHONY: cts grt route eco eco2 eco3 final lane-cts lane-grt lane-route lane-final
+.PHONY: cts grt route eco eco2 eco3 eco4 final lane-cts lane-grt lane-route lane-final
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/synth.v
@@ -100,6 +106,7 @@ route: $(OUT)/route.odb
 eco: $(OUT)/eco.odb
 eco2: $(OUT)/eco2.odb
 eco3: $(OUT)/eco3.odb
+eco4: $(OUT)/eco4.odb
 final: $(OUT)/final.gds $(OUT)/final.png
 
 # A make of another level must not inherit this level's exported settings (OUT above all): the
@@ -216,7 +223,19 @@ $(OUT)/eco3.odb: $(OUT)/eco3.stamp
 	  ECO_PORT_CHAINS=$(ECO3_PORT_CHAINS) ECO_LANE_HOLD_BELOW=$(ECO3_LANE_HOLD_BELOW) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(ECO_TCL))
 
-$(OUT)/final.stamp: $(OUT)/$(if $(ECO_TCL),eco3,route).odb $(FINAL_TCL) $(BLOCK_GDS) $(COMMON_TCL) FORCE
+$(OUT)/eco4.stamp: $(OUT)/eco3.odb $(ECO_TCL) $(COMMON_TCL) FORCE
+	$(stamp)
+
+$(OUT)/eco4.odb: $(OUT)/eco4.stamp
+	$(call run_stage,eco4,ECO_SOURCE=eco3 ECO_STAGE=eco4 ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
+	  ECO_LANE_HOLD_MARGIN=$(ECO2_LANE_HOLD_MARGIN) ECO_SETUP_ITERATIONS=$(ECO2_SETUP_ITERATIONS) \
+	  ECO_GATE_SLACK=$(ECO2_GATE_SLACK) ECO_SIGNAL_LAYERS=$(ECO2_SIGNAL_LAYERS) \
+	  ECO_PORT_CHAINS=$(ECO3_PORT_CHAINS) ECO_LANE_HOLD_BELOW=$(ECO3_LANE_HOLD_BELOW) \
+	  ECO_GATE_LATE=$(ECO4_GATE_LATE) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(ECO_TCL))
+
+$(OUT)/final.stamp: $(OUT)/$(if $(ECO_TCL),eco4,route).odb $(FINAL_TCL) $(BLOCK_GDS) $(COMMON_TCL) FORCE
 	$(stamp)
 
 # The DEF, netlist and GDS are written in the same session as the database.

@@ -25,8 +25,9 @@ set gate_slack [setting ECO_GATE_SLACK 10]
 set signal_layers [setting ECO_SIGNAL_LAYERS ""]
 set port_chains [setting ECO_PORT_CHAINS 0]
 set lane_hold_below [setting ECO_LANE_HOLD_BELOW 0]
+set gate_late [setting ECO_GATE_LATE ""]
 set design_margins [expr {$slew_margin > 0 ? [list -slew_margin $slew_margin -cap_margin $slew_margin] : {}}]
-puts "$eco_stage: from $eco_source, port chains $port_chains, lane input hold below $lane_hold_below ps taken, signal layers [expr {$signal_layers eq "" ? "as routed" : $signal_layers}], slew margin $slew_margin %, setup margin $setup_margin ps, hold margin $hold_margin ps (lane inputs $lane_hold_margin ps), $setup_iterations setup iterations, gate enables $gate_slack ps"
+puts "$eco_stage: from $eco_source, port chains $port_chains, lane input hold below $lane_hold_below ps taken, signal layers [expr {$signal_layers eq "" ? "as routed" : $signal_layers}], slew margin $slew_margin %, setup margin $setup_margin ps, hold margin $hold_margin ps (lane inputs $lane_hold_margin ps), $setup_iterations setup iterations, gate enables $gate_slack ps, [expr {$gate_late eq "" ? "every gate's registers at most 30 ps after the mean" : "registers on port paths behind them at most $gate_late ps after the mean"}]"
 load_checkpoint $eco_source
 
 # extracted wires
@@ -428,10 +429,51 @@ proc read_constraints {} {
 # The merge's result and skid gates take out_tready, which arrives 610 ps after the mean and
 # leaves their enables too little time with the gates before the mean. Each takes the SLVT gate,
 # whose enable setup at the slow corner is about 40 ps shorter, and is delayed on its own, a
-# buffer at a time, until its enable has 10 ps of slack, while its registers stay within 30 ps
-# after the mean, since they drive the result stream's ports and port registers must stay within
-# 46.9 ps of it.
+# buffer at a time, until its enable has the gate enables' slack. A result gate's registers
+# drive the result stream's ports, and sign-off holds registers on port paths within 46.9 ps
+# (5% of the period) of the mean. Unless ECO_GATE_LATE is given (the first three rounds), every
+# gate's registers stay within 30 ps after the mean. With it, the registers behind a gate that
+# are on port paths stay within that many ps after the mean, and a gate whose registers are on no
+# port path (a skid gate: a probe on top-13's eco3 found none of the 32 behind g_group[2]'s skid
+# gate on one, and 32 of 34 behind its result gate) takes buffers while the paths that its
+# registers start keep the enables' slack.
 read_constraints
+set port_registers {}
+if {$gate_late ne ""} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {clk ring_clk scan_en}} {
+      lappend inputs $port
+    }
+  }
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $end endpoint]
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $end startpoint]
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  puts "registers on port paths: [dict size $port_registers]"
+}
+proc outgoing_slack {registers} {
+  set worst 1e9
+  foreach pin $registers {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
 set all_mean [mean_arrival [concat $ungated $gated]]
 set result_gates [get_cells {u_merge.g_group*.u_result.u_gate.u_icg u_merge.g_group*.u_skid.u_gate.u_icg
   u_merge.u_result_control.u_gate.u_icg u_merge.u_skid_control.u_gate.u_icg}]
@@ -453,20 +495,28 @@ foreach cell $result_gates {
   if {![llength $registers]} {
     error "eco_top: no register found behind $name"
   }
+  set on_ports 0
+  foreach pin $registers {
+    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      incr on_ports
+    }
+  }
   set slack [get_property $enable slack_max]
   set early [mean_arrival $registers]
   set count 0
   set clock_iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
   while {[get_property $enable slack_max] < $gate_slack && $count < 8} {
     set added [insert_delay $clock_iterm [string map {. _ [ _ ] _} $name]${tag}_eco$count]
-    if {[mean_arrival $registers] > $all_mean + 30} {
+    if {$gate_late eq "" ? [mean_arrival $registers] > $all_mean + 30
+        : $on_ports ? [mean_arrival $registers] > $all_mean + $gate_late
+        : [outgoing_slack $registers] < $gate_slack} {
       remove_delay $added $clock_iterm
       break
     }
     incr count
   }
-  puts [format "  %s: enable slack %.1f ps, %.1f ps with %d buffers; %d registers %.0f ps, %.0f ps" \
-    $name $slack [get_property $enable slack_max] $count [llength $registers] $early [mean_arrival $registers]]
+  puts [format "  %s: enable slack %.1f ps, %.1f ps with %d buffers; %d registers (%d on port paths) %.0f ps, %.0f ps" \
+    $name $slack [get_property $enable slack_max] $count [llength $registers] $on_ports $early [mean_arrival $registers]]
 }
 
 # register clock pins with a slow edge
