@@ -336,14 +336,26 @@ Routed, the long branch and trunk nets come out faster than the placement estima
 (``flow/eco_top.tcl``) delays each lane column to the registers' mean less the lane insertion
 delay, delays the gates' root until the gated registers' mean meets the other registers' mean
 (the gated registers are two thirds of the top's, so they set the mean as much), and delays the
-merge's ``out_tready`` gates on their own while their registers stay within 30 ps after the mean.
+merge's ``out_tready`` gates on their own while their registers stay within 30 ps after the mean
+(the first three rounds; the fourth's rule is below).
 It then repairs on the extracted wires and routes the design again.
 
-That route moves the wires and the tree again, so the ECO stage runs in three rounds on one
-script, each from the one before (``eco``, ``eco2``, ``eco3``). The later rounds measure the
-routed tree again, take out an earlier round's delay buffers where a column now comes late, and
-repair with margins that the next route may use up: 15% on slew and capacitance, 15 ps on setup,
-10 ps on hold, 20 ps on the hold of the lanes' inputs and 20 ps on the merge gates' enables.
+That route moves the wires and the tree again, so the ECO stage runs in four rounds on one
+script, each from the one before (``eco``, ``eco2``, ``eco3``, ``eco4``). The later rounds measure
+the routed tree again, take out an earlier round's delay buffers where a column now comes late,
+and repair with margins that the next route may use up: 15% on slew and capacitance, 15 ps on
+setup, 10 ps on hold, 20 ps on the hold of the lanes' inputs and 20 ps on the merge gates'
+enables. The third and fourth also give each lane input under 20 ps of hold delay buffers at its
+pin, and space the buffers of a chain between a south edge port and a lane pin along the straight
+line between them where the chain runs more than half as long again.
+
+In the fourth round the merge's gates are bound by what their registers drive. A result gate's
+registers feed the result stream's ports, and sign-off holds registers on port paths within 5% of
+the period (46.9 ps) of the mean, so they may come up to 38 ps after it, which leaves about 9 ps
+for their spread within the gate and for the next route. The skid gates' registers, but for group
+0's, are on no port path, and the paths that they start had 520 ps or more to spare in a probe on
+top-13's third round, so a gate with no register on a port path takes delay buffers while those
+paths keep the enables' 20 ps.
 
 The south edge's ports are on M7, under the south row, whose lanes block M1 to M6. With signals
 on M2 to M6, as in the flow's routing stages, a port's net ran from its buffer in the band down a

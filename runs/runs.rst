@@ -213,3 +213,23 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - 0 (router)
      - 11,494.6
      - top-12-eco-rounds.rst
+   * - top-13
+     - ``mariestad_hj``
+     - eco3 again from eco2 (port chain step and lane pin buffers corrected), final database
+     - -12.2 (final stage)
+     - -0.06
+     - +15.4 at SS, +5.9 at FF (final stage)
+     - 0
+     - 0 (router)
+     - 11,494.5
+     - top-13-eco-fixes.rst
+   * - top-13
+     - ``mariestad_hj``
+     - eco4 from eco3 (merge gates bound by their registers' paths), final database
+     - +1.0 (final stage)
+     - 0
+     - +12.8 at SS, +3.7 at FF (final stage)
+     - 0
+     - 0 (router)
+     - 11,520.9
+     - top-13-eco-fixes.rst

@@ -18,11 +18,12 @@ The design is not signed off. The open items stand in `signoff/pending`.
 
 Figures come from the runs named beside them (records in `runs/`), made from commits on this branch:
 lane-06 from a fresh clone at commit `c3bbc90`, and top-11 from a second fresh clone with the flow
-files of commit `4b29099`, on lane-06's build. The top's layout picture is top-12's (ECO rounds
-eco2 and eco3 on top-11's database, `runs/top-12-eco-rounds.rst`), which has no sign-off run yet:
-its final stage reads setup -113.7 ps at SS (one detoured scan input chain at -121.9 ps in a probe,
-the merge's gate enables at up to -16.5 ps) and hold +12.1 ps SS, +2.3 ps FF. Timing is at SS
-(0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty. Figures that rest
+files of commit `4b29099`, on lane-06's build. The top's layout picture is top-13's (ECO rounds
+eco3, rerun with two corrections, and eco4 on top-11's and top-12's databases,
+`runs/top-13-eco-fixes.rst`). Its final stage reads setup +1.0 ps at SS and hold +12.8 ps SS,
++3.7 ps FF; a probe on it lists 9 slew misses at SS, up to 325.3 ps against 320 ps, on scan enable
+pins. The top's sign-off figures in the table are top-11's, the last whole sign-off run at the
+top. Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty. Figures that rest
 on the SRAM's typical-only view are estimates.
 
 | target | required | measured | run |
@@ -58,8 +59,8 @@ top-11 was built by the stage targets in a fresh clone, on lane-06's build, and
 PASS; the top's slack and electrical checks are open, and its ir and levels checks ran before the
 lane's run had written its power and verdict, so they were run again with `--only` (record
 `runs/top-11-eco.rst`). The script now starts the top's run after the lane's. One uninterrupted
-`make signoff` from an empty `build/` has not been timed; with three ECO rounds, each a full
-detailed route of about 80 minutes, it would take about seven hours on this machine.
+`make signoff` from an empty `build/` has not been timed; with four ECO rounds, each a full
+detailed route of 80 to 100 minutes, it would take about eight and a half hours on this machine.
 
 ## Documents
 
