@@ -98,7 +98,11 @@ cat "$OUT/netlist.v" "${lane_files[@]}" | grep -oE "^\s*(TAPCELL|FILLER|DECAP)\w
 for gate in $(cat "$OUT/netlist.v" "${lane_files[@]}" | grep -oE "^\s*ICG\w+" | sed "s/^\s*//" | sort -u); do
   sed "s/ICGx1_ASAP7_75t_R/$gate/" tests/models/ICGx1_ASAP7_75t_R.v >> "$OUT/clock_gates.v"
 done
-[ -s "$OUT/clock_gates.v" ] || fail "no clock gate found in the netlists"
+# A level without clock gates (the lane) needs no model; a netlist that names a clock gate that
+# the search above missed fails.
+if [ ! -s "$OUT/clock_gates.v" ] && cat "$OUT/netlist.v" "${lane_files[@]}" | grep -q "ICG"; then
+  fail "the netlists name a clock gate, but no clock gate instance was found"
+fi
 
 # shift
 sources=("$CELLS" "$OUT/physical.v" "$OUT/clock_gates.v" tb/models/fakeram_256x64.v
