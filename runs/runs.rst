@@ -225,10 +225,11 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - top-13-eco-fixes.rst
    * - top-13
      - ``mariestad_hj``
-     - eco4 from eco3 (merge gates bound by their registers' paths), final database
-     - +1.0 (final stage)
+     - eco4 from eco3 (merge gates bound by their registers' paths), final database; whole
+       sign-off run: every timing item passes, electrical open (9 slew misses at FF)
+     - +1.0 (sign-off)
      - 0
-     - +12.8 at SS, +3.7 at FF (final stage)
+     - +12.8 at SS, +12.6 at TT, +3.7 at FF (sign-off)
      - 0
      - 0 (router)
      - 11,520.9

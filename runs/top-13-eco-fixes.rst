@@ -115,3 +115,41 @@ at SS or FF, and 9 slew misses at SS, up to 325.3 ps against 320 ps, on the scan
 ``u_front.u_sketch.entry_key`` registers and on ``wire18669/A``. The same probe with the
 constraints read before the SPEF put the input ports' reference register 23 ps late and read
 -25.0 ps on the gate enables: the mean's reference pin is chosen when the constraints are read.
+
+Sign-off script on eco4's final database
+----------------------------------------
+
+``scripts/signoff.sh`` (JOBS = 11, LANE_JOBS = 2) on lane-06's build and eco4's final database.
+The lane's whole run: SIGNOFF PASS, 27 checks. The own checks:
+
+- floorplan (both levels), clock reports (both levels), lane budgets, top scan shift (48 chains,
+  longest 1,303 flops, 23,854 output bits), four-state: pass. The top's clock report: registers
+  on port paths within 42.8 ps of the mean at SS and 37.8 ps at FF, against 46.9 ps.
+- lane scan shift: failed in the script on a fault of the check itself (``SCAN FAIL: no clock
+  gate found in the netlists``; the lane has no clock gate, and the gate model step required
+  one). With the step corrected, the check run alone on the lane's final netlist: SCAN PASS, 4
+  chains, 1,887 output bits.
+- flat timing: SS shift, FF functional and FF shift pass (worst hold 4.9 ps at FF functional, 6.2
+  ps at FF shift). SS functional fails on two test pin paths: ``scan_in[2]`` into
+  ``u_lane0/res_key[15]`` -28.8 ps, with 238 ps from the top's input buffer through the wire to
+  the lane's first scan buffer (top-11: -50.8 ps). Every lane boundary passes (setup into a lane
+  78.1 ps or more, hold 29.5 ps or more).
+
+The top's whole sign-off run (``signoff run -j 11 --record``), as far as it had reported when
+this record was written (20:21, about an hour in; routing, clocks, power, ir and levels had not
+reported)::
+
+    PASS lock, size, structure, design, bench, equiv, coverage, gatesim, mutants, grid,
+         placement, rtl, crossings, lvs, macros, parasitics, corners, drc
+    OPEN  electrical   11 of 13 items passed
+          fail slew/func/FF and slew/shift/FF: 9 pins over; worst
+          u_front.u_sketch.entry_key[572]$_DFF_P_/SE 0.3253 ns (at most 0.32)
+    FAIL  slack        30 of 31 items passed
+          fail pending/*: nothing fails under the pending row mariestad_hj:slack: remove the row
+
+Every timing item passes: setup +1.0 ps at SS, +73.7 ps at TT and +115.3 ps at FF (functional
+mode; shift +220.7 ps at SS), hold +12.8 ps SS, +12.6 ps TT, +3.7 ps FF (both modes), from the
+run's ``timing/*/*/setup.rpt`` and ``hold.rpt``. The slack check's one failure is the pending
+row, which is now removed. Slew at SS and TT passes (worst 310.5 ps at SS). The 9 slew misses at
+FF are on the scan enable's net behind ``wire18669``, which eco4's route lengthened; they stay
+open in ``signoff/pending``, and ``runs/signoff.csv`` holds this run's figures once it ends.

@@ -18,12 +18,10 @@ The design is not signed off. The open items stand in `signoff/pending`.
 
 Figures come from the runs named beside them (records in `runs/`), made from commits on this branch:
 lane-06 from a fresh clone at commit `c3bbc90`, and top-11 from a second fresh clone with the flow
-files of commit `4b29099`, on lane-06's build. The top's layout picture is top-13's (ECO rounds
-eco3, rerun with two corrections, and eco4 on top-11's and top-12's databases,
-`runs/top-13-eco-fixes.rst`). Its final stage reads setup +1.0 ps at SS and hold +12.8 ps SS,
-+3.7 ps FF; a probe on it lists 9 slew misses at SS, up to 325.3 ps against 320 ps, on scan enable
-pins. The top's sign-off figures in the table are top-11's, the last whole sign-off run at the
-top. Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty. Figures that rest
+files of commit `4b29099`, on lane-06's build; top-13 continues top-11's and top-12's build with
+the ECO rounds eco3 (rerun with two corrections) and eco4 (`runs/top-13-eco-fixes.rst`), and its
+whole sign-off run on eco4's final database gives the top's timing, routing and electrical figures
+below. Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty. Figures that rest
 on the SRAM's typical-only view are estimates.
 
 | target | required | measured | run |
@@ -42,10 +40,10 @@ on the SRAM's typical-only view are estimates.
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (lock not applicable in the fresh clone), figures in `runs/signoff.csv` | lane-06 |
 | lane budgets | each path within 910 ps | version 2 (frozen, from top-09's flat run), built against it: worst 801 ps (`tup_row`), `scripts/check_budgets.py` on the routed lane | lane-06 |
 | top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes on the final layout: channels 11.88 um, 991 signal ports on their edges | top-11 |
-| top clock tree | lanes clocked by their insertion delay | routed, SS: registers 527.3 to 616.8 ps (mean 571.4), lane pins 387.0 to 419.4 ps; port registers within 44.2 ps of the mean against 46.9; `scripts/clock_report.tcl` passes | top-11 |
-| top setup slack | 0 | -17.4 ps at SS (sign-off), 10 endpoints: a lane's scan output, the result registers and the `out_tready` clock gate enables | top-11 |
-| top hold slack | 0 at SS and FF | +1.2 ps SS, -4.6 ps TT, -14.9 ps FF (sign-off) | top-11 |
-| top routing, sign-off | SIGNOFF PASS | routed twice (route stage and ECO), 0 router violations; sign-off routing, drc, lvs and clocks pass; slack and electrical open (`signoff/pending`) | top-11 |
+| top clock tree | lanes clocked by their insertion delay | routed: port registers within 42.8 ps of the mean at SS and 37.8 ps at FF against 46.9; `scripts/clock_report.tcl` passes | top-13 |
+| top setup slack | 0 | +1.0 ps at SS (sign-off, functional mode); every setup, hold and output item of sign-off's slack check passes | top-13 |
+| top hold slack | 0 at SS and FF | +12.8 ps SS, +12.6 ps TT, +3.7 ps FF (sign-off) | top-13 |
+| top routing, sign-off | SIGNOFF PASS | route stage and four ECO rounds, each with a full detailed route, 0 router violations; sign-off drc, lvs, slack items pass; electrical open (9 scan enable pins over 320 ps at FF, up to 325.3 ps, `signoff/pending`); checks still running when this was written are in the record | top-13 |
 | scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains (longest 1,303), shift simulation passes on the final netlists | lane-06, top-11 |
 | four-state | no unknown control output after reset | passes (797 core cycles, 74 ring cycles) | `scripts/four_state.sh` |
 | SLVT share | at most 35% per level | 0.2% lane, 2.4% top | lane-06, top-11 |
