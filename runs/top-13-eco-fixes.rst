@@ -153,3 +153,8 @@ run's ``timing/*/*/setup.rpt`` and ``hold.rpt``. The slack check's one failure i
 row, which is now removed. Slew at SS and TT passes (worst 310.5 ps at SS). The 9 slew misses at
 FF are on the scan enable's net behind ``wire18669``, which eco4's route lengthened; they stay
 open in ``signoff/pending``, and ``runs/signoff.csv`` holds this run's figures once it ends.
+
+The run ended: clocks, constrained, sdc, power, ir, routing and levels pass as well, and its
+verdict reads ``SIGNOFF FAIL mariestad_hj (not signed off): 27 passed; failed: slack; open:
+electrical``, the slack failure being the pending row that has since left ``signoff/pending``.
+Its figures are in ``runs/signoff.csv``.
