@@ -77,6 +77,44 @@ if {$::env(VIEW_SOURCE) eq "final"} {
 report_clock_latency -include_internal_latency > $views/${design}_$view.latency.txt
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib.raw
 
+# input transition limits
+# The model's checks are scalars, taken at the constraints' ideal input edge, and carry no slew
+# limit, so the level above saw no limit on the edge that it brings to a lane input: in top-13 178
+# lane inputs took over 320 ps at SS, up to 3,332 ps on ring_rst_n, while its sign-off and repair
+# read none. Each input gets the cells' limit (the kit's default_max_transition, 320 ps) less what
+# the lane's own wire from the pin adds to that edge at its loads, measured here with that edge at
+# the pin once the model is written.
+set cell_slew_limit 320.0
+set input_limits [dict create]
+if {$::env(VIEW_SOURCE) eq "final"} {
+  set inputs [all_inputs]
+  set_input_transition $cell_slew_limit $inputs
+  foreach port $inputs {
+    set worst $cell_slew_limit
+    set bterm [[ord::get_db_block] findBTerm [string map {\\[ [ \\] ]} [get_name $port]]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    set limit [expr {2 * $cell_slew_limit - $worst}]
+    if {$limit < 100} {
+      error "abstract: [get_name $port] leaves no input edge ($limit ps)"
+    }
+    dict set input_limits [string map {\\[ [ \\] ]} [get_name $port]] [format %.1f $limit]
+  }
+  set channel [open $views/${design}_$view.input_limits.txt w]
+  dict for {name limit} $input_limits {
+    puts $channel "$name $limit"
+  }
+  close $channel
+}
+
 # buses
 # The model lists each bit as a pin of its own and the supplies as inputs. Bits are gathered into
 # buses, so that the top's netlist links to them, and the supplies are left to the LEF.
@@ -84,7 +122,12 @@ set widths [dict create]
 set buses [dict create]
 set kept {}
 set group ""
+set pin_name ""
 foreach line [split [unescaped $views/${design}_$view.lib.raw] "\n"] {
+  regexp {^    pin\("([^"]+)"\) \{$} $line -> pin_name
+  if {[regexp {^(\s*)direction : input;$} $line -> indent] && [dict exists $input_limits $pin_name]} {
+    append line "\n${indent}max_transition : [dict get $input_limits $pin_name];"
+  }
   if {$group eq "" && [regexp {^    pin\("(\w+)\[(\d+)\]"\) \{$} $line -> group bit]} {
     if {![dict exists $widths $group] || $bit >= [dict get $widths $group]} {
       dict set widths $group [expr {$bit + 1}]

@@ -393,6 +393,38 @@ if {$hold_slack < 0} {
   incr failed
 }
 
+# electrical across the hierarchy
+# The lane's view carries no wire of its own, so the edge that the top brings to a lane input is
+# seen at the cells behind it only here: in top-13 ring_rst_n reached four lanes with edges over
+# 3 ns, which neither level's sign-off read. Every pin's slew and capacitance is held to its
+# library's limit, the lanes' cells included.
+proc worst_check {option} {
+  sta::redirect_string_begin
+  report_check_types $option -digits 1
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)$} $text -> pin limit value slack]} {
+    fail "report_check_types $option: no worst pin in [string trim $text]"
+  }
+  return [list $pin $limit $value $slack]
+}
+puts ""
+foreach {option name} {-max_slew slew -max_capacitance capacitance} {
+  lassign [worst_check $option] pin limit value slack
+  sta::redirect_string_begin
+  report_check_types $option -violators -digits 1
+  set listing [sta::redirect_string_end]
+  set misses [regexp -all -line {\(VIOLATED\)$} $listing]
+  puts [format "worst %s, whole design: %s %s against %s (slack %s), %d pins over the limit" $name $pin $value $limit $slack $misses]
+  if {$slack < 0} {
+    if {!$misses} {
+      fail "report_check_types $option: worst slack $slack but no violator listed"
+    }
+    incr failed $misses
+    set lines [lrange [lsearch -all -inline -regexp [split $listing \n] {\(VIOLATED\)$}] 0 19]
+    puts "  [join $lines "\n  "]"
+  }
+}
+
 # worst paths
 set names {max setup min hold}
 foreach {side slack} [list max $setup_slack min $hold_slack] {
@@ -413,7 +445,7 @@ if {[info exists ::env(FLAT_SHARES)] && $::env(FLAT_SHARES) ne ""} {
 
 set label [expr {$estimate ? " (ESTIMATE: no parasitics, [expr {$tree ? "propagated" : "ideal"}] clocks)" : ""}]
 if {$failed} {
-  puts "flat timing $corner $mode: FAIL, $failed negative slacks$label"
+  puts "flat timing $corner $mode: FAIL, $failed negative slacks or electrical misses$label"
   exit 1
 }
 puts "flat timing $corner $mode: PASS$label"
