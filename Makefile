@@ -36,11 +36,6 @@ ECO3_LANE_HOLD_BELOW ?= $(ECO2_LANE_HOLD_MARGIN)
 # (sign-off's limit is 46.9 ps a register), where the earlier rounds stopped at 30 ps: in top-13
 # the result gates of groups 2, 3 and 11 kept their enables 11.7 to 17.2 ps short at SS.
 ECO4_GATE_LATE ?= 38
-# A fifth round (eco5) runs as the fourth on the fourth's extracted wires, with the lanes' views
-# carrying a transition limit on each input: top-13 brought 178 lane inputs an edge over 320 ps
-# at SS (up to 3,332 ps on ring_rst_n), which no view limited, and scan_in[2] reached u_lane0 with
-# a 434 ps edge, which made flat timing miss by 28.8 ps. It also takes the scan enable net that
-# its fourth route left at 325.3 ps at FF.
 BLOCKS ?=
 BLOCK_VIEWS ?=
 BLOCK_FILES = $(foreach block,$(BLOCKS),$(BLOCK_VIEWS)/$(block).lef \
@@ -84,9 +79,8 @@ eco2_SETTINGS = ROUTE_ADJUSTMENT ROUTE_END_ITER FILL_CELLS ECO2_SLEW_MARGIN ECO2
                 ECO2_SIGNAL_LAYERS
 eco3_SETTINGS = $(eco2_SETTINGS) ECO3_PORT_CHAINS ECO3_LANE_HOLD_BELOW
 eco4_SETTINGS = $(eco3_SETTINGS) ECO4_GATE_LATE
-eco5_SETTINGS = $(eco4_SETTINGS)
 final_SETTINGS += FLOW_HOME
-SETTINGS = OUT THREADS $(COMMON_SETTINGS) $(sort $(foreach stage,synth floorplan pdn scan gplace stitch placed cts grt route eco eco2 eco3 eco4 eco5 final,$($(stage)_SETTINGS)))
+SETTINGS = OUT THREADS $(COMMON_SETTINGS) $(sort $(foreach stage,synth floorplan pdn scan gplace stitch placed cts grt route eco eco2 eco3 eco4 final,$($(stage)_SETTINGS)))
 export $(SETTINGS)
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
@@ -95,7 +89,7 @@ COMMON_TCL = flow/setup.tcl flow/report.tcl $(SDC_FUNC)
 
 .PHONY: synth floorplan pdn scan gplace stitch place image views early clean-level FORCE
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-gplace lane-stitch lane-place lane-image lane-early
-.PHONY: cts grt route eco eco2 eco3 eco4 eco5 final lane-cts lane-grt lane-route lane-final
+.PHONY: cts grt route eco eco2 eco3 eco4 final lane-cts lane-grt lane-route lane-final
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/synth.v
@@ -113,7 +107,6 @@ eco: $(OUT)/eco.odb
 eco2: $(OUT)/eco2.odb
 eco3: $(OUT)/eco3.odb
 eco4: $(OUT)/eco4.odb
-eco5: $(OUT)/eco5.odb
 final: $(OUT)/final.gds $(OUT)/final.png
 
 # A make of another level must not inherit this level's exported settings (OUT above all): the
@@ -242,20 +235,7 @@ $(OUT)/eco4.odb: $(OUT)/eco4.stamp
 	  ECO_GATE_LATE=$(ECO4_GATE_LATE) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(ECO_TCL))
 
-# The views are read by every stage; the fifth round is the one that acts on their input limits.
-$(OUT)/eco5.stamp: $(OUT)/eco4.odb $(ECO_TCL) $(COMMON_TCL) $(BLOCK_FILES) FORCE
-	$(stamp)
-
-$(OUT)/eco5.odb: $(OUT)/eco5.stamp
-	$(call run_stage,eco5,ECO_SOURCE=eco4 ECO_STAGE=eco5 ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) \
-	  ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
-	  ECO_LANE_HOLD_MARGIN=$(ECO2_LANE_HOLD_MARGIN) ECO_SETUP_ITERATIONS=$(ECO2_SETUP_ITERATIONS) \
-	  ECO_GATE_SLACK=$(ECO2_GATE_SLACK) ECO_SIGNAL_LAYERS=$(ECO2_SIGNAL_LAYERS) \
-	  ECO_PORT_CHAINS=$(ECO3_PORT_CHAINS) ECO_LANE_HOLD_BELOW=$(ECO3_LANE_HOLD_BELOW) \
-	  ECO_GATE_LATE=$(ECO4_GATE_LATE) \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(ECO_TCL))
-
-$(OUT)/final.stamp: $(OUT)/$(if $(ECO_TCL),eco5,route).odb $(FINAL_TCL) $(BLOCK_GDS) $(COMMON_TCL) FORCE
+$(OUT)/final.stamp: $(OUT)/$(if $(ECO_TCL),eco4,route).odb $(FINAL_TCL) $(BLOCK_GDS) $(COMMON_TCL) FORCE
 	$(stamp)
 
 # The DEF, netlist and GDS are written in the same session as the database.

@@ -43,6 +43,14 @@ constraint file without a driving cell. Loading several corners in one session g
 the slow clock-to-output, which would hide hold misses at the level above. The SRAMs have a typical
 view only, so the timing of paths through them, and their power, are estimates.
 
+The timing model's setup and hold checks at the lane's inputs are single values, taken with an
+ideal edge at the pin, and the model writer gives the pins no slew limit. So the lane's Liberty
+views give each input a ``max_transition``: the cells' limit of 320 ps less what the lane's own
+wire from the pin adds to an edge of 320 ps at its loads (``build/hj_lane/views/*.input_limits.txt``
+lists them; the clock pin's is about 290 ps, the others 311 to 320 ps). A level above that keeps
+to them keeps the lane's cells within their limit. How much a slower edge than the model's would
+cost the lane's first path is seen only in flat timing.
+
 Clocks and resets
 -----------------
 

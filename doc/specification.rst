@@ -357,6 +357,15 @@ for their spread within the gate and for the next route. The skid gates' registe
 top-13's third round, so a gate with no register on a port path takes delay buffers while those
 paths keep the enables' 20 ps.
 
+The lane's views now give each lane input a transition limit (the integration notes, section Views).
+The views that the top was built on gave none, and the fourth round's final database brings 178 lane
+inputs an edge over 320 ps at SS, up to 3.3 ns on ``ring_rst_n``, which runs to all eight lanes,
+unseen by the top's repair and sign-off until then; flat timing, which times the lanes' cells behind
+those pins, reads them as slew misses. A fifth round on the new views repaired them but its own
+route left new misses (runs/top-14-lane-input-edges.rst): the ECO judges the nets that it makes
+without wire parasitics (EST-0027), so its repairs hold only as far as its margins reach. The top is
+open on this item.
+
 The south edge's ports are on M7, under the south row, whose lanes block M1 to M6. With signals
 on M2 to M6, as in the flow's routing stages, a port's net ran from its buffer in the band down a
 lane channel on M3 and back along the die edge under the lanes, about 270 um at 6 kohm for
