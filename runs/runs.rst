@@ -234,3 +234,25 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - 0 (router)
      - 11,520.9
      - top-13-eco-fixes.rst
+   * - top-14
+     - ``mariestad_hj``
+     - eco5 from eco4 on lane views with input transition limits, final database (taken out of
+       the flow)
+     - -83.7 (final stage)
+     - -0.10
+     - +5.2 at SS, -0.1 at FF (final stage)
+     - 0
+     - 0 (router)
+     - 11,566.4
+     - top-14-lane-input-edges.rst
+   * - top-14
+     - ``mariestad_hj``
+     - eco4's final database again; whole sign-off run with the limited lane views
+     - +1.0 (sign-off)
+     - 0
+     - +12.8 at SS, +12.6 at TT, +3.7 at FF (sign-off); electrical open (178 slew
+       misses at SS)
+     - 0
+     - 0 (router)
+     - 11,520.9
+     - top-14-lane-input-edges.rst

@@ -19,9 +19,10 @@ The design is not signed off. The open items stand in `signoff/pending`.
 Figures come from the runs named beside them (records in `runs/`), made from commits on this branch:
 lane-06 from a fresh clone at commit `c3bbc90`, and top-11 from a second fresh clone with the flow
 files of commit `4b29099`, on lane-06's build; top-13 continues top-11's and top-12's build with
-the ECO rounds eco3 (rerun with two corrections) and eco4 (`runs/top-13-eco-fixes.rst`), and its
-whole sign-off run on eco4's final database gives the top's timing, routing and electrical figures
-below. Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty. Figures that rest
+the ECO rounds eco3 (rerun with two corrections) and eco4 (`runs/top-13-eco-fixes.rst`); top-14
+ran the whole sign-off again on eco4's final database with lane views that limit the edge at each
+lane input (`runs/top-14-lane-input-edges.rst`), and gives the top's timing, routing and electrical
+figures below. Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty. Figures that rest
 on the SRAM's typical-only view are estimates.
 
 | target | required | measured | run |
@@ -41,9 +42,10 @@ on the SRAM's typical-only view are estimates.
 | lane budgets | each path within 910 ps | version 2 (frozen, from top-09's flat run), built against it: worst 801 ps (`tup_row`), `scripts/check_budgets.py` on the routed lane | lane-06 |
 | top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes on the final layout: channels 11.88 um, 991 signal ports on their edges | top-11 |
 | top clock tree | lanes clocked by their insertion delay | routed: port registers within 42.8 ps of the mean at SS and 37.8 ps at FF against 46.9; `scripts/clock_report.tcl` passes | top-13 |
-| top setup slack | 0 | +1.0 ps at SS (sign-off, functional mode); every setup, hold and output item of sign-off's slack check passes | top-13 |
-| top hold slack | 0 at SS and FF | +12.8 ps SS, +12.6 ps TT, +3.7 ps FF (sign-off) | top-13 |
-| top routing, sign-off | SIGNOFF PASS | route stage and four ECO rounds, each with a full detailed route, 0 router violations; sign-off drc, lvs, slack items pass; electrical open (9 scan enable pins over 320 ps at FF, up to 325.3 ps, `signoff/pending`); checks still running when this was written are in the record | top-13 |
+| top setup slack | 0 | +1.0 ps at SS (sign-off, functional mode); every setup, hold and output item of sign-off's slack check passes | top-13, top-14 |
+| top hold slack | 0 at SS and FF | +12.8 ps SS, +12.6 ps TT, +3.7 ps FF (sign-off) | top-13, top-14 |
+| top routing, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed: route stage and four ECO rounds, 0 router violations; drc, lvs, routing, clocks, ir and slack pass; electrical open: 178 slew misses at SS, 115 at TT, 108 at FF, nearly all on lane inputs that top wires reach with slow edges (worst `u_lane3/ring_rst_n` 3,332 ps), which the earlier lane views hid (`signoff/pending`) | top-14 |
+| flat timing | every path and pin across the lanes | fails: slew on lane cells behind top wires (180 pins at SS, 108 at FF) and at SS `func` on `scan_in[2]` into `u_lane0` (-28.8 ps); setup and hold pass otherwise, every lane boundary passes (`scripts/flat_timing.sh`) | top-14 |
 | scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains (longest 1,303), shift simulation passes on the final netlists | lane-06, top-11 |
 | four-state | no unknown control output after reset | passes (797 core cycles, 74 ring cycles) | `scripts/four_state.sh` |
 | SLVT share | at most 35% per level | 0.2% lane, 2.4% top | lane-06, top-11 |
@@ -59,6 +61,12 @@ lane's run had written its power and verdict, so they were run again with `--onl
 `runs/top-11-eco.rst`). The script now starts the top's run after the lane's. One uninterrupted
 `make signoff` from an empty `build/` has not been timed; with four ECO rounds, each a full
 detailed route of 80 to 100 minutes, it would take about eight and a half hours on this machine.
+The lane's Liberty views now give each input a transition limit (the integration notes, section
+Views); the top database that top-14 signed off was built on the views without them, so a make
+from an empty `build/` builds a top that no run has built yet. A fifth ECO round on the limited
+views (top-14) left setup at -83.7 ps after its route and was taken out of the flow. The flat
+timing script now also holds every pin's slew and capacitance, the lanes' cells included, to its
+library's limit.
 
 ## Documents
 
