@@ -36,6 +36,19 @@ ECO3_LANE_HOLD_BELOW ?= $(ECO2_LANE_HOLD_MARGIN)
 # (sign-off's limit is 46.9 ps a register), where the earlier rounds stopped at 30 ps: in top-13
 # the result gates of groups 2, 3 and 11 kept their enables 11.7 to 17.2 ps short at SS.
 ECO4_GATE_LATE ?= 38
+# A fifth round (eco5, flow/eco_held.sh) acts on the lanes' views, which limit the edge at each
+# lane input: top-14 read 178 lane inputs over their limit at SS on eco4's final database (up to
+# 3,332 ps on ring_rst_n). The earlier rounds route every signal net again, and such a round on
+# eco4 moved nets it had not touched (top-14: setup -83.7 ps). This round changes only the nets
+# over a limit (repair_design with 20% margins, every other net dont_touch) and the pins under the
+# hold margins, routes those nets alone with every other net's wires held, and passes again on the
+# routes until a pass finds nothing to change.
+ECO5_PASSES ?= 6
+ECO5_SLEW_MARGIN ?= 20
+# Registers get hold buffers only under 0 ps, so that those which eco4 left at a small positive
+# slack keep their nets and routes (a first pass with 10 ps put 99 buffers there); lane inputs keep
+# the earlier rounds' 20 ps, since flat timing reads hold inside a lane a few ps worse.
+ECO5_HOLD_MARGIN ?= 0
 BLOCKS ?=
 BLOCK_VIEWS ?=
 BLOCK_FILES = $(foreach block,$(BLOCKS),$(BLOCK_VIEWS)/$(block).lef \
@@ -79,8 +92,10 @@ eco2_SETTINGS = ROUTE_ADJUSTMENT ROUTE_END_ITER FILL_CELLS ECO2_SLEW_MARGIN ECO2
                 ECO2_SIGNAL_LAYERS
 eco3_SETTINGS = $(eco2_SETTINGS) ECO3_PORT_CHAINS ECO3_LANE_HOLD_BELOW
 eco4_SETTINGS = $(eco3_SETTINGS) ECO4_GATE_LATE
+eco5_SETTINGS = ROUTE_ADJUSTMENT ROUTE_END_ITER FILL_CELLS ECO5_HOLD_MARGIN ECO2_LANE_HOLD_MARGIN \
+                ECO2_SIGNAL_LAYERS ECO5_PASSES ECO5_SLEW_MARGIN
 final_SETTINGS += FLOW_HOME
-SETTINGS = OUT THREADS $(COMMON_SETTINGS) $(sort $(foreach stage,synth floorplan pdn scan gplace stitch placed cts grt route eco eco2 eco3 eco4 final,$($(stage)_SETTINGS)))
+SETTINGS = OUT THREADS $(COMMON_SETTINGS) $(sort $(foreach stage,synth floorplan pdn scan gplace stitch placed cts grt route eco eco2 eco3 eco4 eco5 final,$($(stage)_SETTINGS)))
 export $(SETTINGS)
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
@@ -89,7 +104,7 @@ COMMON_TCL = flow/setup.tcl flow/report.tcl $(SDC_FUNC)
 
 .PHONY: synth floorplan pdn scan gplace stitch place image views early clean-level FORCE
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-gplace lane-stitch lane-place lane-image lane-early
-.PHONY: cts grt route eco eco2 eco3 eco4 final lane-cts lane-grt lane-route lane-final
+.PHONY: cts grt route eco eco2 eco3 eco4 eco5 final lane-cts lane-grt lane-route lane-final
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/synth.v
@@ -107,6 +122,7 @@ eco: $(OUT)/eco.odb
 eco2: $(OUT)/eco2.odb
 eco3: $(OUT)/eco3.odb
 eco4: $(OUT)/eco4.odb
+eco5: $(OUT)/eco5.odb
 final: $(OUT)/final.gds $(OUT)/final.png
 
 # A make of another level must not inherit this level's exported settings (OUT above all): the
@@ -235,7 +251,18 @@ $(OUT)/eco4.odb: $(OUT)/eco4.stamp
 	  ECO_GATE_LATE=$(ECO4_GATE_LATE) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(ECO_TCL))
 
-$(OUT)/final.stamp: $(OUT)/$(if $(ECO_TCL),eco4,route).odb $(FINAL_TCL) $(BLOCK_GDS) $(COMMON_TCL) FORCE
+# The views are read by every stage; the fifth round is the one that acts on their input limits.
+ECO5_SCRIPTS = flow/eco_held.sh flow/eco_edges.tcl flow/eco_route.py
+$(OUT)/eco5.stamp: $(OUT)/eco4.odb $(ECO5_SCRIPTS) $(COMMON_TCL) $(BLOCK_FILES) FORCE
+	$(stamp)
+
+$(OUT)/eco5.odb: $(OUT)/eco5.stamp
+	$(call run_stage,eco5,ECO_SOURCE=eco4 ECO_PASSES=$(ECO5_PASSES) ECO_SLEW_MARGIN=$(ECO5_SLEW_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO5_HOLD_MARGIN) ECO_LANE_HOLD_MARGIN=$(ECO2_LANE_HOLD_MARGIN) \
+	  ECO_SIGNAL_LAYERS=$(ECO2_SIGNAL_LAYERS) THREADS=$(ROUTE_THREADS) OPENROAD=$(OPENROAD) \
+	  flow/eco_held.sh)
+
+$(OUT)/final.stamp: $(OUT)/$(if $(ECO_TCL),eco5,route).odb $(FINAL_TCL) $(BLOCK_GDS) $(COMMON_TCL) FORCE
 	$(stamp)
 
 # The DEF, netlist and GDS are written in the same session as the database.

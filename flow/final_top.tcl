@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 set ::clock_tree_built 1
-load_checkpoint eco4
+load_checkpoint eco5
 global_connect
 
 # names
