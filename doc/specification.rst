@@ -361,10 +361,20 @@ The lane's views now give each lane input a transition limit (the integration no
 The views that the top was built on gave none, and the fourth round's final database brings 178 lane
 inputs an edge over 320 ps at SS, up to 3.3 ns on ``ring_rst_n``, which runs to all eight lanes,
 unseen by the top's repair and sign-off until then; flat timing, which times the lanes' cells behind
-those pins, reads them as slew misses. A fifth round on the new views repaired them but its own
-route left new misses (runs/top-14-lane-input-edges.rst): the ECO judges the nets that it makes
-without wire parasitics (EST-0027), so its repairs hold only as far as its margins reach. The top is
-open on this item.
+those pins, reads them as slew misses. A first fifth round on the new views, run as the earlier
+rounds, repaired them, but its route of every signal net moved nets that it had not touched and
+left setup at -83.7 ps (runs/top-14-lane-input-edges.rst); the ECO also judges the nets that it
+makes without wire parasitics (EST-0027). The fifth round now changes only what is over a limit:
+the nets of the pins over their slew or capacitance limit (every other net ``dont_touch``), the
+lane inputs under 20 ps of hold and the registers under 0 ps, and on the paths under 5 ps of setup
+the round's own delay buffers and the cells' sizes. Those nets, and the nets whose low wires lie
+over a cell that moved, are routed alone, every other net's wires held as they were, and the next
+pass judges them on those routes; the round ends with the first pass that changes nothing
+(runs/top-15-held-route-eco.rst). From eco4's database it took four passes; the last read no pin over
+a slew or capacitance limit at SS or FF, and the final stage reads setup +4.6 ps at SS and hold
++2.0 ps at FF. At sign-off every electrical and slack item of the top passes, but the routing and
+drc checks find corner and end-of-line spacing misses between the wires that the round routed and
+those that it held, which its router took as special wires. The top is open on those items.
 
 The south edge's ports are on M7, under the south row, whose lanes block M1 to M6. With signals
 on M2 to M6, as in the flow's routing stages, a port's net ran from its buffer in the band down a

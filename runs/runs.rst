@@ -256,3 +256,14 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - 0 (router)
      - 11,520.9
      - top-14-lane-input-edges.rst
+   * - top-15
+     - ``mariestad_hj``
+     - eco5 as passes that route only the changed nets with the others held, from eco4 (four
+       passes), final database; whole sign-off run: electrical and slack pass, routing and drc fail
+     - +1.8 (sign-off)
+     - 0
+     - +9.3 at SS, +8.4 at TT, +2.0 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off routing 258 findings, drc 123 markers in sampled windows
+     - 11,549.3
+     - top-15-held-route-eco.rst

@@ -21,8 +21,10 @@ lane-06 from a fresh clone at commit `c3bbc90`, and top-11 from a second fresh c
 files of commit `4b29099`, on lane-06's build; top-13 continues top-11's and top-12's build with
 the ECO rounds eco3 (rerun with two corrections) and eco4 (`runs/top-13-eco-fixes.rst`); top-14
 ran the whole sign-off again on eco4's final database with lane views that limit the edge at each
-lane input (`runs/top-14-lane-input-edges.rst`), and gives the top's timing, routing and electrical
-figures below. Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty. Figures that rest
+lane input (`runs/top-14-lane-input-edges.rst`); top-15 replaced the fifth ECO round by one that
+routes only the nets it changes, with every other net's wires held, and ran the whole sign-off on
+its final database (`runs/top-15-held-route-eco.rst`, flow of commit `85417f4`), and gives the
+top's timing, routing, electrical and flat figures below. Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty. Figures that rest
 on the SRAM's typical-only view are estimates.
 
 | target | required | measured | run |
@@ -42,10 +44,11 @@ on the SRAM's typical-only view are estimates.
 | lane budgets | each path within 910 ps | version 2 (frozen, from top-09's flat run), built against it: worst 801 ps (`tup_row`), `scripts/check_budgets.py` on the routed lane | lane-06 |
 | top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes on the final layout: channels 11.88 um, 991 signal ports on their edges | top-11 |
 | top clock tree | lanes clocked by their insertion delay | routed: port registers within 42.8 ps of the mean at SS and 37.8 ps at FF against 46.9; `scripts/clock_report.tcl` passes | top-13 |
-| top setup slack | 0 | +1.0 ps at SS (sign-off, functional mode); every setup, hold and output item of sign-off's slack check passes | top-13, top-14 |
-| top hold slack | 0 at SS and FF | +12.8 ps SS, +12.6 ps TT, +3.7 ps FF (sign-off) | top-13, top-14 |
-| top routing, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed: route stage and four ECO rounds, 0 router violations; drc, lvs, routing, clocks, ir and slack pass; electrical open: 178 slew misses at SS, 115 at TT, 108 at FF, nearly all on lane inputs that top wires reach with slow edges (worst `u_lane3/ring_rst_n` 3,332 ps), which the earlier lane views hid (`signoff/pending`) | top-14 |
-| flat timing | every path and pin across the lanes | fails: slew on lane cells behind top wires (180 pins at SS, 108 at FF) and at SS `func` on `scan_in[2]` into `u_lane0` (-28.8 ps); setup and hold pass otherwise, every lane boundary passes (`scripts/flat_timing.sh`) | top-14 |
+| top setup slack | 0 | +1.8 ps at SS (sign-off); every setup, hold and output item of sign-off's slack check passes | top-15 |
+| top hold slack | 0 at SS and FF | +9.3 ps SS, +8.4 ps TT, +2.0 ps FF (sign-off) | top-15 |
+| top electrical | no slew or capacitance miss | every pin within its limit at SS, TT and FF in both modes, lane inputs held to the views' input limits (sign-off `electrical`; its one failed item is the stale pending row, since removed) | top-15 |
+| top routing, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: failed routing (corner spacing on M2 to M4, end-of-line and spacing on M3 to M5, 258 in all) and drc (123 new markers in the deck's 364 sampled windows: M2.S.6, M3.S.6, M4.S.2), each on a net that the fifth ECO round routed next to a held one; lvs, clocks, ir, slack, electrical items pass (`signoff/pending`). top-14, on eco4's database: drc and routing passed, electrical open on 178 slew misses | top-15 |
+| flat timing | every path and pin across the lanes | fails at SS `func` on one test pin path, `scan_in[2]` into `u_lane0` (-37.7 ps); every pin within its slew and capacitance limit, the other three runs pass, every lane boundary passes (`scripts/flat_timing.sh`) | top-15 |
 | scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains (longest 1,303), shift simulation passes on the final netlists | lane-06, top-11 |
 | four-state | no unknown control output after reset | passes (797 core cycles, 74 ring cycles) | `scripts/four_state.sh` |
 | SLVT share | at most 35% per level | 0.2% lane, 2.4% top | lane-06, top-11 |
@@ -62,11 +65,14 @@ lane's run had written its power and verdict, so they were run again with `--onl
 `make signoff` from an empty `build/` has not been timed; with four ECO rounds, each a full
 detailed route of 80 to 100 minutes, it would take about eight and a half hours on this machine.
 The lane's Liberty views now give each input a transition limit (the integration notes, section
-Views); the top database that top-14 signed off was built on the views without them, so a make
-from an empty `build/` builds a top that no run has built yet. A fifth ECO round on the limited
-views (top-14) left setup at -83.7 ps after its route and was taken out of the flow. The flat
-timing script now also holds every pin's slew and capacitance, the lanes' cells included, to its
-library's limit.
+Views); the top up to eco4 was built on the views without them, so a make from an empty `build/`
+builds a top that no run has built yet. A fifth ECO round run as the earlier ones (top-14) left
+setup at -83.7 ps after its route; the fifth round now (`flow/eco_held.sh`, top-15) changes only
+the nets over a limit, routes them alone with every other net's wires held, and repeats on its own
+routes until a pass changes nothing. It closed every slew and capacitance miss with timing met, but
+its router did not hold the corner and end-of-line spacings to the wires it held, which sign-off's
+routing and drc checks find. The flat timing script now also holds every pin's slew and
+capacitance, the lanes' cells included, to its library's limit.
 
 ## Documents
 
