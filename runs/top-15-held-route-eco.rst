@@ -130,3 +130,29 @@ fixed regular wires, which the router checks, ran its first pass at about a tent
 6.5 minutes at 4 threads and 22 GB, and was stopped. What the round needs next: the held nets
 near the new nets' global routes read as fixed regular wires and only the others as special
 wires, and the router's check run on the result.
+
+After the sign-off: the router's check
+--------------------------------------
+
+Probes and trial passes after the sign-off run, none of which changed the flow or the signed-off
+database:
+
+- The router's own check (``drt::check_drc`` over the whole die, about 200 s at 14 threads, with
+  the signal layers set, since without them it stops on a port above M6 with DRT-0415) finds 738
+  findings on eco4's database, which passed sign-off's routing and drc checks, and 1,030 on this
+  final database: 296 of them involve a net that eco5 routed (164 corner spacing, 87 end-of-line
+  keep-out, 22 end-of-line spacing, 13 metal spacing, 10 minimum width), 311 nets in all. It sees
+  what sign-off's routing check reports, so a round can judge its routes by it.
+- A pass that routed all 311 nets again, both sides of each finding, routed clean (0 router
+  violations), but the next pass read 19 pins over a slew limit and setup -8.8 ps from
+  ``u_lane1/scan_out[0]`` to ``scan_out[4]``: the held nets beside the findings, port nets among
+  them, had moved.
+- A pass that routed only the round's 180 nets again and read the other 131 as fixed regular
+  wires stopped in the router with DRT-1231 (``u_merge.g_lane[7].u_queue.entries[667]$_DFF_P_/SE``
+  has no access point).
+- Reading every held net as a fixed regular wire routes under the router's full rules, but its
+  first pass reached 60% after 22 minutes at 14 threads with 5,004 violations (held nets within a
+  gcell of the new nets' global routes fixed, 20,409 nets; the rest special), and was stopped.
+
+The next round needs the fixed partners' pins given access (or those nets routed too, as the
+ECO notes for DRT-1231 advise) and the check run after each route, before sign-off.
