@@ -42,8 +42,11 @@ ECO4_GATE_LATE ?= 38
 # eco4 moved nets it had not touched (top-14: setup -83.7 ps). This round changes only the nets
 # over a limit (repair_design with 20% margins, every other net dont_touch) and the pins under the
 # hold margins, routes those nets alone with every other net's wires held, and passes again on the
-# routes until a pass finds nothing to change.
-ECO5_PASSES ?= 6
+# routes until a pass finds nothing to change. The router keeps only plain spacing to held wires
+# (top-15: 258 corner and end-of-line misses at sign-off), so a pass that finds nothing to change
+# runs the router's own check, and on a finding beside the round's wires the router repairs the
+# database with every wire kept, under all its rules; the next pass judges the repair.
+ECO5_PASSES ?= 8
 ECO5_SLEW_MARGIN ?= 20
 # Registers get hold buffers only under 0 ps, so that those which eco4 left at a small positive
 # slack keep their nets and routes (a first pass with 10 ps put 99 buffers there); lane inputs keep

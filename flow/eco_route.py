@@ -1,6 +1,6 @@
 """Routes the nets that an ECO pass changed, with every other net's wires held as they are.
 
-Run by flow/eco_held.sh under 'openroad -python', in two steps:
+Run by flow/eco_held.sh under 'openroad -python', in four steps:
 
   route EDIT_DEF ROUTED_DEF CHANGED THREADS
       Reads the pass's edited DEF (flow/eco_edges.tcl) with the technology, cell and block LEFs,
@@ -19,9 +19,28 @@ Run by flow/eco_held.sh under 'openroad -python', in two steps:
       first), checks each spliced net against the routed DEF by writing the database out as DEF
       again, places fill, connects the supplies and writes OUT_ODB.
 
+  check ODB ROUTED_LISTS OUT_LIST
+      Runs the router's own check (drt::check_drc) over the whole die of ODB and writes to
+      OUT_LIST both nets of each finding between two nets of which one is named in ROUTED_LISTS
+      (the .nets files of the round's routes with held wires since its last repair, separated by
+      commas), and the findings themselves to OUT_LIST.rpt. The router keeps plain spacing to held wires, which it
+      reads as special, but not its corner and end-of-line rules: top-15's sign-off found 258
+      such misses beside the round's wires, and this check 353 findings between two nets on that
+      final database (91 on eco4's, which sign-off passed). A finding with one net only (its own
+      end-of-line, width or spacing, 647 on eco4's final database) is counted and not acted on.
+
+  repair SOURCE_ODB ROUTED_LISTS OUT_ODB THREADS
+      Runs the detailed router on SOURCE_ODB with every net's wires kept as regular wires. The
+      router then routes nothing in its first pass (a net with wires counts as routed) and in the
+      later passes rips up and routes again only the wires in the boxes around its own findings,
+      under all its rules. The round's nets (ROUTED_LISTS) and nets without guides first get
+      guides on the gcells of their own wires, since their stored guides are older than their
+      wires. Writes OUT_ODB and the nets whose wires it changed to OUT_ODB's _routed.def.nets.
+
 The held nets are made special in a session read from DEF, not from the database: the routes are
 then taken back from the routed DEF into the edited database, whose held nets never left it.
 """
+import bisect
 import os
 import re
 import sys
@@ -205,6 +224,59 @@ def shapes_of(wire):
             yield path_shape.shape
 
 
+def gcell_boxes(block):
+    """The gcell grid's lines in x and y, with the die's far edges."""
+    grid = block.getGCellGrid()
+    if grid is None:
+        fail("the edited DEF has no gcell grid")
+    die = block.getDieArea()
+    xs = sorted(set(grid.getGridX()))
+    ys = sorted(set(grid.getGridY()))
+    if not xs or not ys:
+        fail("the edited DEF's gcell grid is empty")
+    return xs + [die.xMax()], ys + [die.yMax()]
+
+
+def span(lines, low, high):
+    """The indices of the gcells that [low, high] touches."""
+    first = max(0, bisect.bisect_right(lines, low) - 1)
+    last = max(first, min(len(lines) - 2, bisect.bisect_left(lines, high) - 1))
+    return range(first, last + 1)
+
+
+def guides_from_wire(block, tech, net, lines, layers):
+    """Guides on the gcells of the net's own wires, on each routing layer they use (a via gives
+    its two layers); layers outside the signal layers are left out. Returns the guides' count."""
+    xs, ys = lines
+    cells = set()
+    for shape in shapes_of(net.getWire()):
+        if shape.isVia():
+            via = shape.getTechVia()
+            if via is None:
+                via = shape.getVia()
+            names = (via.getBottomLayer().getName(), via.getTopLayer().getName())
+        else:
+            names = (shape.getTechLayer().getName(),)
+        for name in names:
+            if name not in layers:
+                continue
+            for i in span(xs, shape.xMin(), shape.xMax()):
+                for j in span(ys, shape.yMin(), shape.yMax()):
+                    cells.add((name, i, j))
+    for name, i, j in sorted(cells):
+        layer = tech.findLayer(name)
+        odb.dbGuide.create(net, layer, layer,
+                           odb.Rect(xs[i], ys[j], xs[i + 1], ys[j + 1]), False)
+    return len(cells)
+
+
+def signal_layers(tech):
+    """The names of the routing layers in ECO_SIGNAL_LAYERS (e.g. M2-M7)."""
+    low, high = os.environ.get("ECO_SIGNAL_LAYERS", "M2-M6").split("-")
+    names = [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"]
+    return set(names[names.index(low):names.index(high) + 1])
+
+
 def route(edit_def, routed_def, changed_path, threads):
     changed = set(read_changed(changed_path))
     tech, design = read_design_from_def(edit_def)
@@ -327,12 +399,163 @@ def splice(edit_odb, routed_def, changed_path, out_odb):
     design.writeDb(out_odb)
 
 
+def wire_signature(net):
+    """The net's wire shapes, as a sorted tuple of (layer or via, box)."""
+    items = []
+    for shape in shapes_of(net.getWire()):
+        if shape.isVia():
+            via = shape.getTechVia()
+            if via is None:
+                via = shape.getVia()
+            name = via.getName()
+        else:
+            name = shape.getTechLayer().getName()
+        items.append((name, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return tuple(sorted(items))
+
+
+def repair(source_odb, routed_lists, out_odb, threads):
+    round_nets = set()
+    for path in routed_lists.split(","):
+        round_nets |= set(read_changed(path))
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(source_odb)
+    block = design.getBlock()
+    lines = gcell_boxes(block)
+    layers = signal_layers(block.getTech())
+    renewed = guides = 0
+    before = {}
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.isSpecial() or net.getWire() is None:
+            continue
+        before[net.getName()] = wire_signature(net)
+        if net.getName() in round_nets or not net.getGuides():
+            for guide in list(net.getGuides()):
+                odb.dbGuide.destroy(guide)
+            guides += guides_from_wire(block, block.getTech(), net, lines, layers)
+            renewed += 1
+    print("eco_route: %d nets of the round or without guides get %d guides on the gcells of their "
+          "own wires" % (renewed, guides))
+    # Pins that an earlier try of this repair stopped on (DRT-1231, no access point): their nets
+    # lose their wires and are routed along the guides of their own wires.
+    released = []
+    release_path = out_odb[:-len(".odb")] + ".release"
+    if os.path.exists(release_path):
+        for pin in read_changed(release_path):
+            inst_name, _, term_name = pin.replace("\\", "").rpartition("/")
+            inst = next((i for i in block.getInsts()
+                         if i.getName().replace("\\", "") == inst_name), None)
+            iterm = inst.findITerm(term_name) if inst is not None else None
+            net = iterm.getNet() if iterm is not None else None
+            if net is None:
+                fail("pin %s of %s is on no net" % (pin, release_path))
+            if net.getWire() is not None:
+                if net.getName() not in round_nets:
+                    for guide in list(net.getGuides()):
+                        odb.dbGuide.destroy(guide)
+                    guides_from_wire(block, block.getTech(), net, lines, layers)
+                odb.dbWire_destroy(net.getWire())
+                released.append(net.getName())
+    print("eco_route: %d nets released for pins without access point (%s)"
+          % (len(released), ", ".join(released) or "none"))
+    report = out_odb + ".drc.rpt"
+    if os.path.exists(report):
+        os.remove(report)
+    def evaluate(command):
+        tcl(design, command)
+    evaluate("set_thread_count %d" % int(threads))
+    evaluate("set_routing_layers -signal %s -clock M4-M6"
+             % os.environ.get("ECO_SIGNAL_LAYERS", "M2-M6"))
+    # The router's own pass sequence runs three whole-die passes over kept wires before it repairs
+    # (about 22 minutes each here), with worker boxes at three offsets; a box edge at a new offset
+    # can stop it on a kept pin (DRT-1231). So the passes are given one by one: a first pass at
+    # offset 0 that keeps every wire and routes the released nets (and finds the violations),
+    # then ECO_REPAIR_STEPS passes that rip up and route again only around the violations, in the
+    # same boxes (size 7 gcells, offset 0, 8 maze iterations, marker cost 32).
+    evaluate("detailed_route -verbose 1 -single_step_dr -output_drc %s" % report)
+    evaluate("drt::step_dr 7 0 3 8 32 8 0.95 3 1")
+    for step in range(int(os.environ.get("ECO_REPAIR_STEPS", "5"))):
+        evaluate("drt::step_dr 7 0 8 8 32 8 0.95 0 0")
+    evaluate("drt::step_end")
+    markers = design.evalTclString("drt::detailed_route_num_drvs")
+    changed = []
+    for net in block.getNets():
+        name = net.getName()
+        if name not in before:
+            continue
+        if net.getWire() is None:
+            fail("net %s has no wires after the repair" % name)
+        if wire_signature(net) != before[name]:
+            changed.append(name)
+    with open(out_odb[:-len(".odb")] + "_routed.def.nets", "w") as channel:
+        channel.write("".join(name + "\n" for name in sorted(changed)))
+    print("eco_route: the router's repair left %s violations and changed the wires of %d nets "
+          "(%d of them not of the round before)"
+          % (markers, len(changed), len(set(changed) - round_nets)))
+    design.writeDb(out_odb)
+
+
+def check(odb_path, routed_lists, out_list):
+    round_nets = set()
+    for path in routed_lists.split(","):
+        round_nets |= set(read_changed(path))
+    if not round_nets:
+        fail("no net of the round in " + routed_lists)
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(odb_path)
+    block = design.getBlock()
+    die = block.getDieArea()
+    report = out_list + ".rpt"
+    if os.path.exists(report):
+        os.remove(report)
+    layers = os.environ.get("ECO_SIGNAL_LAYERS", "M2-M6")
+    # without the layers the checker stops on a port above M6 (DRT-0415)
+    tcl(design, "set_thread_count %d" % int(os.environ["THREADS"]))
+    tcl(design, "set_routing_layers -signal %s -clock M4-M6" % layers)
+    tcl(design, "drt::check_drc -box {%d %d %d %d} -output_file %s"
+        % (die.xMin(), die.yMin(), die.xMax(), die.yMax(), report))
+    if not os.path.exists(report):
+        fail("the router's check wrote no report")
+    with open(report) as channel:
+        text = channel.read()
+    findings = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)\n", text)
+    if len(findings) != len(re.findall(r"violation type:", text)):
+        fail("can't read every finding of " + report)
+    nets = set()
+    pairs = ours = 0
+    kinds = {}
+    for kind, sources, box in findings:
+        names = set(name for name in re.findall(r"net:(\S+)", sources)
+                    if block.findNet(name) is not None
+                    and block.findNet(name).getSigType() not in ("POWER", "GROUND"))
+        if len(names) < 2:
+            continue
+        pairs += 1
+        if names & round_nets:
+            ours += 1
+            nets |= names
+            kinds[kind] = kinds.get(kind, 0) + 1
+    with open(out_list, "w") as channel:
+        channel.write("".join(name + "\n" for name in sorted(nets)))
+    print("eco_route: the router's check finds %d findings, %d of them between two nets, %d of "
+          "those with a net of the round (%s); %d nets to route again"
+          % (len(findings), pairs, ours,
+             ", ".join("%s %d" % item for item in sorted(kinds.items())) or "none", len(nets)))
+
+
 if __name__ == "__main__":
-    step = sys.argv[1]
+    step = sys.argv[1] if len(sys.argv) > 1 else ""
     if step == "route" and len(sys.argv) == 6:
         route(*sys.argv[2:])
     elif step == "splice" and len(sys.argv) == 6:
         splice(*sys.argv[2:])
+    elif step == "repair" and len(sys.argv) == 6:
+        repair(*sys.argv[2:])
+    elif step == "check" and len(sys.argv) == 5:
+        check(*sys.argv[2:])
     else:
         fail("usage: eco_route.py route EDIT_DEF ROUTED_DEF CHANGED THREADS | "
-             "splice EDIT_ODB ROUTED_DEF CHANGED OUT_ODB")
+             "splice EDIT_ODB ROUTED_DEF CHANGED OUT_ODB | check ODB ROUTED_LISTS OUT_LIST | "
+             "repair SOURCE_ODB ROUTED_LISTS OUT_ODB THREADS")
