@@ -374,7 +374,14 @@ pass judges them on those routes; the round ends with the first pass that change
 a slew or capacitance limit at SS or FF, and the final stage reads setup +4.6 ps at SS and hold
 +2.0 ps at FF. At sign-off every electrical and slack item of the top passes, but the routing and
 drc checks find corner and end-of-line spacing misses between the wires that the round routed and
-those that it held, which its router took as special wires. The top is open on those items.
+those that it held, which its router took as special wires. A pass that finds nothing to change
+therefore runs the router's own check over the die, and if a finding lies beside a net routed with
+held wires since the last repair, the router repairs the whole database with every wire kept as a
+regular wire, its passes given one at a time: one pass that keeps every wire and finds the
+violations, then passes that route again only around them (runs/top-16-router-repair.rst). On
+top-15's database that took the router's violations from 1,653 to 3; the pass after it routed 25
+nets with held wires again, and sign-off found 27 routing findings, 24 of them on those nets. The
+top is open on those items until a second repair has run.
 
 The south edge's ports are on M7, under the south row, whose lanes block M1 to M6. With signals
 on M2 to M6, as in the flow's routing stages, a port's net ran from its buffer in the band down a

@@ -267,3 +267,16 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - 0 (router); sign-off routing 258 findings, drc 123 markers in sampled windows
      - 11,549.3
      - top-15-held-route-eco.rst
+   * - top-16
+     - ``mariestad_hj``
+     - eco5 with the router's check and repair (every wire kept, passes one at a time) after
+       top-15's passes; round stopped after its fifth pass, final database; whole sign-off run:
+       routing and drc open on the fifth pass's held-wire routes
+     - +3.4 (sign-off)
+     - 0
+     - +1.9 at FF (sign-off)
+     - 0
+     - 3 (router, after the repair); sign-off routing 27 findings, drc 20 markers in sampled
+       windows
+     - 11,550.0
+     - top-16-router-repair.rst

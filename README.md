@@ -23,8 +23,11 @@ the ECO rounds eco3 (rerun with two corrections) and eco4 (`runs/top-13-eco-fixe
 ran the whole sign-off again on eco4's final database with lane views that limit the edge at each
 lane input (`runs/top-14-lane-input-edges.rst`); top-15 replaced the fifth ECO round by one that
 routes only the nets it changes, with every other net's wires held, and ran the whole sign-off on
-its final database (`runs/top-15-held-route-eco.rst`, flow of commit `85417f4`), and gives the
-top's timing, routing, electrical and flat figures below. Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty. Figures that rest
+its final database (`runs/top-15-held-route-eco.rst`, flow of commit `85417f4`); top-16 added
+the router's own check and a repair by the router with every wire kept to that round, stopped the
+round after its fifth pass, and ran the whole sign-off on that final database
+(`runs/top-16-router-repair.rst`, flow of commit `78da366`), and gives the top's timing, routing,
+electrical and flat figures below. Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty. Figures that rest
 on the SRAM's typical-only view are estimates.
 
 | target | required | measured | run |
@@ -44,11 +47,11 @@ on the SRAM's typical-only view are estimates.
 | lane budgets | each path within 910 ps | version 2 (frozen, from top-09's flat run), built against it: worst 801 ps (`tup_row`), `scripts/check_budgets.py` on the routed lane | lane-06 |
 | top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes on the final layout: channels 11.88 um, 991 signal ports on their edges | top-11 |
 | top clock tree | lanes clocked by their insertion delay | routed: port registers within 42.8 ps of the mean at SS and 37.8 ps at FF against 46.9; `scripts/clock_report.tcl` passes | top-13 |
-| top setup slack | 0 | +1.8 ps at SS (sign-off); every setup, hold and output item of sign-off's slack check passes | top-15 |
-| top hold slack | 0 at SS and FF | +9.3 ps SS, +8.4 ps TT, +2.0 ps FF (sign-off) | top-15 |
-| top electrical | no slew or capacitance miss | every pin within its limit at SS, TT and FF in both modes, lane inputs held to the views' input limits (sign-off `electrical`; its one failed item is the stale pending row, since removed) | top-15 |
-| top routing, sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: failed routing (corner spacing on M2 to M4, end-of-line and spacing on M3 to M5, 258 in all) and drc (123 new markers in the deck's 364 sampled windows: M2.S.6, M3.S.6, M4.S.2), each on a net that the fifth ECO round routed next to a held one; lvs, clocks, ir, slack, electrical items pass (`signoff/pending`). top-14, on eco4's database: drc and routing passed, electrical open on 178 slew misses | top-15 |
-| flat timing | every path and pin across the lanes | fails at SS `func` on one test pin path, `scan_in[2]` into `u_lane0` (-37.7 ps); every pin within its slew and capacitance limit, the other three runs pass, every lane boundary passes (`scripts/flat_timing.sh`) | top-15 |
+| top setup slack | 0 | +3.4 ps at SS (sign-off); every setup, hold and output item of sign-off's slack check passes | top-16 |
+| top hold slack | 0 at SS and FF | +1.9 ps at FF, the worst corner (sign-off); +7.7 ps at SS in flat timing | top-16 |
+| top electrical | no slew or capacitance miss | every pin within its limit at SS, TT and FF in both modes, lane inputs held to the views' input limits (sign-off `electrical`, 13 of 13 items) | top-16 |
+| top routing, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed: routing (27 findings, 24 on the nets that the fifth ECO round's last pass routed with the other wires held, 3 end-of-line keep-outs at one clock pin that the router's repair left) and drc (20 markers in the deck's 364 sampled windows: M2.S.6, M3.S.6, M4.S.2, at the same places) open under their pending rows; lvs, clocks, ir, slack, electrical items pass (`signoff/pending`). top-15: routing 258 findings, drc 123 markers | top-16 |
+| flat timing | every path and pin across the lanes | fails at SS `func` on one test pin path, `scan_in[2]` into `u_lane0` (-36.4 ps; the lane view's setup check is a scalar at an ideal edge, and the slow edge at the pin costs the lane's first buffer 122.6 ps); every pin within its slew and capacitance limit, the other three runs pass, every lane boundary passes (`scripts/flat_timing.sh`) | top-16 |
 | scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains (longest 1,303), shift simulation passes on the final netlists | lane-06, top-11 |
 | four-state | no unknown control output after reset | passes (797 core cycles, 74 ring cycles) | `scripts/four_state.sh` |
 | SLVT share | at most 35% per level | 0.2% lane, 2.4% top | lane-06, top-11 |
@@ -71,7 +74,12 @@ setup at -83.7 ps after its route; the fifth round now (`flow/eco_held.sh`, top-
 the nets over a limit, routes them alone with every other net's wires held, and repeats on its own
 routes until a pass changes nothing. It closed every slew and capacitance miss with timing met, but
 its router did not hold the corner and end-of-line spacings to the wires it held, which sign-off's
-routing and drc checks find. The flat timing script now also holds every pin's slew and
+routing and drc checks find. A pass of the round that finds nothing to change now runs the router's
+own check, and on a finding beside a net routed with held wires the router repairs the whole
+database with every wire kept, under all its rules (top-16: 1,653 violations to 3 in about 100
+minutes); the next pass judges the repair. top-16 stopped the round after the pass that followed
+the repair, whose held-wire routes carry 24 of the 27 routing findings left; a second repair, as
+the round now runs, has not been run. The flat timing script now also holds every pin's slew and
 capacitance, the lanes' cells included, to its library's limit.
 
 ## Documents
