@@ -6,6 +6,7 @@
 # changes lose their wires here, and flow/eco_route.py routes them alone, with the others held.
 #
 # A pass reads ECO_SOURCE (a routed checkpoint), extracts its wires, and then:
+# - resizes the cells listed in ECO_FLAT_SIZES for paths that only flat timing sees;
 # - repairs slew and capacitance on the nets of the pins over their limit, with every other net
 #   dont_touch; the new buffers are placed, the existing cells stay where they are;
 # - puts delay buffers at each register input whose hold slack is under ECO_HOLD_MARGIN (0 ps) and
@@ -136,6 +137,43 @@ set signatures_before [net_signatures]
 set placed_before [dict create]
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+}
+
+# flat timing
+# Cells resized for a path that only flat timing sees (ECO_FLAT_SIZES, lines of instance and
+# master): the lanes' views take their setup checks as scalars at an ideal edge, so the delay that a
+# slow edge adds inside a lane is not in the top's own timing. A listed instance that is missing, or
+# a line that does not parse, stops the stage; a cell that already has its master is left alone.
+set flat_sizes [setting ECO_FLAT_SIZES ""]
+if {$flat_sizes ne ""} {
+  set channel [open $flat_sizes]
+  set flat_lines [split [read $channel] \n]
+  close $channel
+  foreach line $flat_lines {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      error "eco_edges: $flat_sizes: not an instance and a master: $line"
+    }
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_edges: $flat_sizes: no instance $name"
+    }
+    set before [[$inst getMaster] getName]
+    if {$before eq $master} {
+      continue
+    }
+    # one lib cell of the name: the corners' libraries each hold one
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$lib_cell eq ""} {
+      error "eco_edges: $flat_sizes: no cell $master in the libraries"
+    }
+    replace_cell [get_cells $name] $lib_cell
+    puts "$eco_pass: flat timing: $name $before -> [[$inst getMaster] getName]"
+  }
 }
 
 # slew and capacitance
