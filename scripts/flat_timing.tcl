@@ -377,20 +377,38 @@ foreach side {max min} {
 puts [format "test pins of all lanes (scan_en, scan_in, scan_out), port paths: setup %s, hold %s ps" {*}$cells]
 
 # whole design
+# Each endpoint under 0 counts as a miss, and the first 20 are listed with their start points, so
+# that a miss behind the worst path is seen too (top-16 reported only its worst path).
+proc list_misses {side} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+              -unique_paths_to_endpoint -slack_max 0]
+  set lines {}
+  foreach end $ends {
+    lappend lines [format "  %s miss: %s to %s, %.1f ps" [expr {$side eq "max" ? "setup" : "hold"}] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+      [get_property $end slack]]
+  }
+  puts "[llength $ends] endpoints under 0"
+  if {[llength $lines]} {
+    puts [join [lrange $lines 0 19] \n]
+  }
+  # a negative worst slack with no endpoint listed is still a miss
+  return [expr {max([llength $ends], 1)}]
+}
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts ""
 if {"max" in $sides} {
   puts [format "worst setup slack, whole design: %.1f ps" $setup_slack]
   if {$setup_slack < 0} {
-    incr failed
+    incr failed [list_misses max]
   }
 } else {
   puts "setup: not judged at $corner"
 }
 puts [format "worst hold slack, whole design: %.1f ps" $hold_slack]
 if {$hold_slack < 0} {
-  incr failed
+  incr failed [list_misses min]
 }
 
 # electrical across the hierarchy
