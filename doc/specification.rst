@@ -380,8 +380,16 @@ held wires since the last repair, the router repairs the whole database with eve
 regular wire, its passes given one at a time: one pass that keeps every wire and finds the
 violations, then passes that route again only around them (runs/top-16-router-repair.rst). On
 top-15's database that took the router's violations from 1,653 to 3; the pass after it routed 25
-nets with held wires again, and sign-off found 27 routing findings, 24 of them on those nets. The
-top is open on those items until a second repair has run.
+nets with held wires again, and sign-off found 27 routing findings, 24 of them on those nets. A
+second repair, from that pass's database, took the router to 0 violations, the round ended by
+itself after eight passes, and sign-off's routing and drc items pass (runs/top-17-second-repair.rst).
+
+Flat timing reads paths that the top's own timing cannot: the lanes' views take their setup checks
+as scalars at an ideal edge, so the delay that a slow edge on a long wire adds inside a lane is not
+in them. The fifth round therefore also resizes the cells in a list of its own
+(``flow/eco5_flat_sizes.txt``), each with the flat run and the what-if that call for it: on top-16's
+database ``wire36762``, which drives the wire to ``u_lane0``'s ``scan_in[2]``, went from BUFx2 to
+BUFx12f, and that path went from -36.4 to +2.3 ps at SS.
 
 The south edge's ports are on M7, under the south row, whose lanes block M1 to M6. With signals
 on M2 to M6, as in the flow's routing stages, a port's net ran from its buffer in the band down a

@@ -280,3 +280,15 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
        windows
      - 11,550.0
      - top-16-router-repair.rst
+   * - top-17
+     - ``mariestad_hj``
+     - eco5 taken up at pass 6 on top-16's databases, with one cell resized for flat timing;
+       second repair, round ended after pass 8, final database; whole sign-off run: routing and
+       drc pass
+     - +3.5 (sign-off)
+     - 0
+     - +1.8 at FF (sign-off)
+     - 0
+     - 0 (router, after the repair); sign-off routing and drc pass
+     - 11,550.2
+     - top-17-second-repair.rst
