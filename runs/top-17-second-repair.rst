@@ -117,5 +117,9 @@ PASS. The round as committed
 ends by itself, in 8 passes. The flat list mends the test pin path into ``u_lane0`` by 38.7 ps,
 close to the what-if's 41.4 ps. What stays open at the top is flat timing on ``out_tready`` into
 the merge unit's gate enables, by up to 10.4 ps against the flat netlist's mean arrival; mending it
-needs about 11 ps on the enable nets (a shorter last wire or a stronger driver for group 0's and
-group 1's result gates), and another ECO pass and repair.
+needs about 11 ps on the enable nets, and another ECO pass and repair. Stronger drivers make it
+worse in a flat what-if on this run's netlists and wires (group 0's and 1's gates, -10.4 and
+-9.6 ps as is): ``place14733`` to BUFx16f -12.8 and -11.9 ps, to BUFx24 -17.1 and -16.3 ps;
+``input423`` to BUFx16f -13.7 and -12.9 ps; ``rebuffer22151`` to BUFx12f -11.0 and -10.1 ps.
+``place14733``'s net carries 16.3 fF of wire to seven gate enables; a buffer of their own for
+group 0's and group 1's gates, near them, would shorten their last wire.
