@@ -1,6 +1,6 @@
 """Routes the nets that an ECO pass changed, with every other net's wires held as they are.
 
-Run by flow/eco_held.sh under 'openroad -python', in four steps:
+Run by flow/eco_held.sh under 'openroad -python', in four steps (a fifth, layers, runs by hand):
 
   route EDIT_DEF ROUTED_DEF CHANGED THREADS
       Reads the pass's edited DEF (flow/eco_edges.tcl) with the technology, cell and block LEFs,
@@ -39,6 +39,11 @@ Run by flow/eco_held.sh under 'openroad -python', in four steps:
       under all its rules. The round's nets (ROUTED_LISTS) and nets without guides first get
       guides on the gcells of their own wires, since their stored guides are older than their
       wires. Writes OUT_ODB and the nets whose wires it changed to OUT_ODB's _routed.def.nets.
+
+  layers ODB LAYERS
+      Runs the route step's check of the nets listed with a layer range (LAYERS, a .layers file)
+      on a routed database: fails if such a net has no wire or keeps a wire over 5 um below its
+      range.
 
 The held nets are made special in a session read from DEF, not from the database: the routes are
 then taken back from the routed DEF into the edited database, whose held nets never left it.
@@ -306,6 +311,49 @@ def longest_below(net, tech, low):
     return longest
 
 
+def check_layers(block, lifted):
+    """Fails if a net of LIFTED ({net: (low, high)}) has no wire or keeps a wire shape over
+    SEGMENT_BELOW below its range; prints each net's wire length on each layer."""
+    for name, (low, high) in sorted(lifted.items()):
+        net = block.findNet(name)
+        if net is None:
+            fail("no net %s" % name)
+        if net.getWire() is None:
+            fail("net %s, listed for %s-%s, has no wire" % (name, low, high))
+        lengths = layer_lengths(net, block.getTech())
+        print("eco_route: net %s (%s-%s) routed on %s" % (name, low, high, ", ".join(
+            "%s %.1f um" % (layer, length / 1000) for layer, length in sorted(lengths.items()))))
+        longest = longest_below(net, block.getTech(), low)
+        if longest > SEGMENT_BELOW:
+            fail("net %s, listed for %s-%s, has a wire of %.1f um below %s"
+                 % (name, low, high, longest / 1000, low))
+
+
+def read_layers(layers_path):
+    """The lines of net and layer range of LAYERS_PATH (flow/eco_edges.tcl) as {net: (low, high)}."""
+    ranges = {}
+    for line in read_changed(layers_path):
+        fields = line.split()
+        if len(fields) != 2 or not re.match(r"^M\d+-M\d+$", fields[1]):
+            fail("%s: not a net and a layer range: %s" % (layers_path, line))
+        ranges[fields[0]] = tuple(fields[1].split("-"))
+    return ranges
+
+
+def layers(odb_path, layers_path):
+    """The route step's check of the listed nets' layers, on a routed database."""
+    if not os.path.exists(layers_path):
+        fail("no file " + layers_path)
+    ranges = read_layers(layers_path)
+    if not ranges:
+        fail("no net in " + layers_path)
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(odb_path)
+    check_layers(design.getBlock(), ranges)
+    print("eco_route: %d listed nets within their ranges" % len(ranges))
+
+
 def lift_guides(block, layers_path):
     """Moves the global routes of the nets listed in LAYERS_PATH (lines of net and layer range,
     written by flow/eco_edges.tcl) to their range: a guide on a signal layer below the range goes
@@ -440,17 +488,7 @@ def route(edit_def, routed_def, changed_path, threads):
         with open(report) as channel:
             markers = len(re.findall(r"^\s*violation type:", channel.read(), re.M))
     print("eco_route: %d router violations" % markers)
-    for name, (low, high) in sorted(lifted.items()):
-        net = block.findNet(name)
-        if net.getWire() is None:
-            fail("net %s, listed for %s-%s, has no wire" % (name, low, high))
-        lengths = layer_lengths(net, block.getTech())
-        print("eco_route: net %s (%s-%s) routed on %s" % (name, low, high, ", ".join(
-            "%s %.1f um" % (layer, length / 1000) for layer, length in sorted(lengths.items()))))
-        longest = longest_below(net, block.getTech(), low)
-        if longest > SEGMENT_BELOW:
-            fail("net %s, listed for %s-%s, has a wire of %.1f um below %s"
-                 % (name, low, high, longest / 1000, low))
+    check_layers(block, lifted)
     evaluate("write_def " + routed_def)
     routed = [net.getName() for net in block.getNets()
               if not net.isSpecial() and net.getWire() is not None]
@@ -663,7 +701,9 @@ if __name__ == "__main__":
         repair(*sys.argv[2:])
     elif step == "check" and len(sys.argv) == 5:
         check(*sys.argv[2:])
+    elif step == "layers" and len(sys.argv) == 4:
+        layers(*sys.argv[2:])
     else:
         fail("usage: eco_route.py route EDIT_DEF ROUTED_DEF CHANGED THREADS | "
              "splice EDIT_ODB ROUTED_DEF CHANGED OUT_ODB | check ODB ROUTED_LISTS OUT_LIST | "
-             "repair SOURCE_ODB ROUTED_LISTS OUT_ODB THREADS")
+             "repair SOURCE_ODB ROUTED_LISTS OUT_ODB THREADS | layers ODB LAYERS")
