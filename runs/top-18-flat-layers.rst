@@ -31,7 +31,12 @@ M3 goes to each layer of the range with its direction, and the gcells of the net
 guides on every signal layer up to M7 for the climb) and fails if the net keeps a wire over 5 um
 below it. The parse of the list was seen to fail on a line without a range (``M4``); the measure
 of the longest wire below a range reads 51.8 um for the lane's ``net3269`` (M2), over the bound.
-The route step's own failure on a routed net over the bound has not been run on a bad input.
+The route step's own check of the listed nets, since commit ``a40a232`` also a step of its own
+(``flow/eco_route.py layers ODB LAYERS``), was run on pass 8's list (``eco5_8.layers``): on
+``eco5_7.odb``, top-17's final database, it fails (``net14731`` on M3 70.8 um, M2 4.5 um, M4
+0.6 um; a wire of 17.4 um below M4; exit status 1); on ``eco5_9.odb`` it passes with the three
+nets within their ranges (``net22148`` there: M5 76.7 um, M3 13.9 um in pieces of 5 um or less,
+after pass 9's repair).
 
 The round from pass 8
 ---------------------
