@@ -304,3 +304,25 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - 0 (router, after the repair); sign-off routing and drc pass
      - 11,550.2
      - top-18-flat-layers.rst
+   * - lane-07
+     - ``hj_lane``
+     - GDS and views by ``make signoff`` from an empty ``build/`` (fresh clone at ``c6d2a52``); no
+       sign-off run
+     - +22.2
+     - 0
+     - +23.5 at SS, +6.9 at FF
+     - 0
+     - 0 (router)
+     - 3,251.4
+     - top-19-make-signoff-empty-build.rst
+   * - top-19
+     - ``mariestad_hj``
+     - eco2 by ``make signoff`` from an empty ``build/``, on lane-07's views with input limits from
+       the floorplan on; eco3 running when recorded; no sign-off run
+     - -63.5 (eco2's repair)
+     - -0.47
+     - +12.7 at SS, +10.0 at FF (eco2's repair)
+     - 0
+     - 0 (router)
+     - 11,571.4
+     - top-19-make-signoff-empty-build.rst

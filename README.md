@@ -14,8 +14,9 @@ eight times around the shared top logic of `mariestad_hj`.
 
 Both levels read SIGNOFF PASS in their whole sign-off runs on their final databases (top-18), and
 the project's own flat timing across the lanes passes at SS and FF in both modes. One item stays
-open in `signoff/pending`: one uninterrupted `make signoff` from an empty `build/`, which no run has
-timed.
+open in `signoff/pending`: one uninterrupted `make signoff` from an empty `build/`. top-19 ran it in a
+fresh clone and ended the lane and the top up to its second ECO round in 4 h 48 min; the rest, about
+six hours more, has not run from an empty `build/` (`runs/top-19-make-signoff-empty-build.rst`).
 
 ## Targets and results
 
@@ -74,11 +75,16 @@ top-11 was built by the stage targets in a fresh clone, on lane-06's build, and
 PASS; the top's slack and electrical checks are open, and its ir and levels checks ran before the
 lane's run had written its power and verdict, so they were run again with `--only` (record
 `runs/top-11-eco.rst`). The script now starts the top's run after the lane's. One uninterrupted
-`make signoff` from an empty `build/` has not been timed; with four ECO rounds, each a full
-detailed route of 80 to 100 minutes, it would take about eight and a half hours on this machine.
-The lane's Liberty views now give each input a transition limit (the integration notes, section
-Views); the top up to eco4 was built on the views without them, so a make from an empty `build/`
-builds a top that no run has built yet. A fifth ECO round run as the earlier ones (top-14) left
+`make signoff` from an empty `build/` has not run to its end. top-19 started one in a fresh clone
+at commit `c6d2a52`: the lane took 21 minutes (setup +22.2 ps; its clock tree stage does not repeat
+exactly, so it is not lane-06's layout), the top 28 minutes to global route, 66 of detailed route and 80 to 87
+minutes a round for eco and eco2 (after eco2: setup -63.5 ps at SS on the `scan_out[8]` port chain,
+which eco3 straightens, hold +10.0 ps at FF, 0 router violations). With eco3, eco4, eco5, the final
+stage and both sign-off runs still to go, the whole would take about eleven hours on this machine by
+the stage times of top-18's build. The
+lane's Liberty views give each input a transition limit (the integration notes, section Views);
+the top that sign-off read (top-18) was built up to eco4 on the views without them, and top-19 is
+the first build of the top on the limited views from its floorplan on. A fifth ECO round run as the earlier ones (top-14) left
 setup at -83.7 ps after its route; the fifth round now (`flow/eco_held.sh`, top-15) changes only
 the nets over a limit, routes them alone with every other net's wires held, and repeats on its own
 routes until a pass changes nothing. It closed every slew and capacitance miss with timing met, but
