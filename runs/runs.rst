@@ -317,11 +317,11 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - top-19-make-signoff-empty-build.rst
    * - top-19
      - ``mariestad_hj``
-     - eco2 by ``make signoff`` from an empty ``build/``, on lane-07's views with input limits from
-       the floorplan on; eco3 running when recorded; no sign-off run
-     - -63.5 (eco2's repair)
-     - -0.47
-     - +12.7 at SS, +10.0 at FF (eco2's repair)
+     - eco2 and eco3's repair by ``make signoff`` from an empty ``build/``, on lane-07's views with
+       input limits from the floorplan on; eco3's route running when recorded; no sign-off run
+     - -39.3 (eco3's repair; eco2's: -63.5)
+     - -0.17
+     - +12.1 at SS, +10.0 at FF (eco3's repair)
      - 0
      - 0 (router)
      - 11,571.4

@@ -6,8 +6,8 @@ top-19: make signoff from an empty build
 then the top from synthesis on those views. It is the first build of the top on the lane views
 that give each lane input a transition limit from its floorplan on: top-11 to top-18 built the
 top up to eco4 on the views without them. This record covers what the run reached before it had
-to be left (eco2 ended, eco3 running); the stages after it have not run from an empty
-``build/``.
+to be left (eco2 ended, eco3's repair ended and its detailed route running); the stages after it
+have not run from an empty ``build/``.
 
 The lane (lane-07)
 ------------------
@@ -101,15 +101,34 @@ The ECO rounds
    * - eco2, after its detailed route
      - 8,795 nets changed or new, 0 router violations, 71,876 cells, 80 min
      - 8,382 nets, 0 router violations, 70,072 cells, 83 min
+   * - eco3, at its start, SS and FF
+     - setup -55.9 ps (TNS -0.73 ns), hold +12.1 ps SS, -33.0 ps FF
+     - setup -140.8 ps, hold +8.8 ps SS, -12.9 ps FF
+   * - eco3, port chain step
+     - 2 chains straightened (``scan_in[14]`` 327 to 139 um, ``scan_in[15]`` 254 to 154 um)
+     -
+   * - eco3, repaired, SS and FF
+     - setup -39.3 ps (TNS -0.17 ns) at ``u_merge.u_skid_control.u_gate.u_icg/ENA``, hold
+       +12.1 ps SS, +10.0 ps FF; 1,229 nets changed or new
+     - setup -7.2 ps (TNS -0.02 ns) at group 2's result gate enable, hold +12.0 ps SS, +10.0 ps FF
 
 Where it stands
 ---------------
 
-The run had gone 4 h 48 min when eco2 ended (00:41 to 05:29 by the machine's clock), and eco3 was
-running when this record was written. As in top-18's build, the worst setup path after eco2 ends on
-a scan port of the south edge (``scan_out[8]`` here, ``scan_out[0]`` there), which eco3's port
-chain step straightens; top-18's build went from -34.0 ps there to -7.2 ps after eco3's repair.
-Whether this build closes as top-18's did is open until eco3, eco4 and eco5 have run.
+The run had gone 4 h 48 min when eco2 ended (00:41 to 05:29 by the machine's clock), and eco3's
+detailed route was running when this record was written. As in top-18's build, the worst setup
+path after eco2 ends on a scan port of the south edge (``scan_out[8]`` here, ``scan_out[0]``
+there), and eco3's port chain step and repair took it off the list. What eco3's repair left is
+another path: the enables of the merge unit's skid gates. At eco3's start the round's gate report
+(``logs/eco3.log``) read the skid-control gate's enable at -55.8 ps and the skid gates of groups 0
+to 4 and 7 to 12 at -1.8 to -38.2 ps, and its gate step put no buffer on them ("with 0
+buffers"); the repair ended at -39.3 ps on the skid-control gate.
+top-18's build ended eco3's repair at -7.2 ps and eco4's at +2.2 ps, and its skid gates held in
+the top's own timing. So this build, the first on the limited views from its floorplan on, does
+not follow top-18's up to eco3, and whether eco4 and eco5 close it is open. A timing session by
+hand on eco2's database with eco3's extracted wires and the functional constraints, without the
+round's own settings, read +68.4 ps on the skid-control gate's enable; it does not reproduce the
+round's view, and the cause of the difference has not been found.
 
 At the rates measured here and in top-18's build (rounds of 80 to 95 minutes, the fifth round 60
 to 90 minutes in top-15 to top-18, the final stage 4 minutes, ``scripts/signoff.sh`` about 90

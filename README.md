@@ -15,8 +15,9 @@ eight times around the shared top logic of `mariestad_hj`.
 Both levels read SIGNOFF PASS in their whole sign-off runs on their final databases (top-18), and
 the project's own flat timing across the lanes passes at SS and FF in both modes. One item stays
 open in `signoff/pending`: one uninterrupted `make signoff` from an empty `build/`. top-19 ran it in a
-fresh clone and ended the lane and the top up to its second ECO round in 4 h 48 min; the rest, about
-six hours more, has not run from an empty `build/` (`runs/top-19-make-signoff-empty-build.rst`).
+fresh clone and ended the lane and the top up to its second ECO round in 4 h 48 min; the third
+round's repair left -39.3 ps at SS on a gate enable of the merge unit, and the rest, about six hours
+more, has not run from an empty `build/` (`runs/top-19-make-signoff-empty-build.rst`).
 
 ## Targets and results
 
@@ -79,8 +80,10 @@ lane's run had written its power and verdict, so they were run again with `--onl
 at commit `c6d2a52`: the lane took 21 minutes (setup +22.2 ps; its clock tree stage does not repeat
 exactly, so it is not lane-06's layout), the top 28 minutes to global route, 66 of detailed route and 80 to 87
 minutes a round for eco and eco2 (after eco2: setup -63.5 ps at SS on the `scan_out[8]` port chain,
-which eco3 straightens, hold +10.0 ps at FF, 0 router violations). With eco3, eco4, eco5, the final
-stage and both sign-off runs still to go, the whole would take about eleven hours on this machine by
+which eco3 straightened, hold +10.0 ps at FF, 0 router violations). eco3's repair then left
+-39.3 ps at SS on the enable of the merge unit's skid-control gate, where top-18's build read
+-7.2 ps after eco3, so a top built from an empty `build/` is not yet shown to close. With eco3's
+route, eco4, eco5, the final stage and both sign-off runs still to go, the whole would take about eleven hours on this machine by
 the stage times of top-18's build. The
 lane's Liberty views give each input a transition limit (the integration notes, section Views);
 the top that sign-off read (top-18) was built up to eco4 on the views without them, and top-19 is
