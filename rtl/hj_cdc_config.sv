@@ -2,9 +2,9 @@
 //
 // The ring side sends the hot-key threshold after every write and after either reset ends, by a
 // request and acknowledge handshake with the value held in a shadow register. The core side
-// keeps the last value it received and applies it only while the core is idle, so a pass never
-// sees the threshold change. The core holds core_loaded low from its reset until it has applied
-// a value.
+// applies each value it receives at once; the sketch takes the value in force when a sketch pass
+// starts and holds it through the pass and its freeze, so a pass never sees the threshold change.
+// The core holds core_loaded low from its reset until it has received a value.
 module hj_cdc_config
   import hj_pkg::*;
 (
@@ -14,7 +14,6 @@ module hj_cdc_config
   input  logic                  ring_written,
   input  logic                  clk,
   input  logic                  core_rst,
-  input  logic                  core_idle,
   output logic [COUNT_BITS-1:0] core_value,
   output logic                  core_loaded
 );
@@ -31,12 +30,10 @@ module hj_cdc_config
   logic                  ring_reset_seen;
   logic                  acknowledge;
   logic                  capture;
-  logic [COUNT_BITS-1:0] received_value;
-  logic                  received;
 
   // ring side synchronizers
   // The acknowledge reads as high through a ring reset, so the shadow stays frozen until the
-  // core side is seen to be idle.
+  // core side's acknowledge is seen low.
   hj_sync #(
     .RESET_VALUE (1'b1)
   ) u_acknowledge_sync (
@@ -114,14 +111,8 @@ module hj_cdc_config
     end
   end
 
-  // received value, no reset
+  // a value is taken when the request is seen high and not yet acknowledged
   assign capture = armed && request_seen && !acknowledge && !ring_reset_seen;
-
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      received_value <= shadow;
-    end
-  end
 
   // acknowledge
   always_ff @(posedge clk) begin
@@ -134,24 +125,13 @@ module hj_cdc_config
     end
   end
 
-  // waiting for an idle core
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      received <= 1'b0;
-    end else if (capture) begin
-      received <= 1'b1;
-    end else if (core_idle) begin
-      received <= 1'b0;
-    end
-  end
-
   // applied value
   always_ff @(posedge clk) begin
     if (core_rst) begin
       core_value <= HOT_MIN_RESET;
       core_loaded <= 1'b0;
-    end else if (received && core_idle) begin
-      core_value <= received_value;
+    end else if (capture) begin
+      core_value <= shadow;
       core_loaded <= 1'b1;
     end
   end

@@ -16,7 +16,6 @@ module hj_front
   output logic                          in_tready,
   input  logic [COUNT_BITS-1:0]         hot_min,
   input  logic                          config_loaded,
-  output logic                          core_idle,
   output logic [15:0]                   status_passes,
   output logic [5:0]                    status_hot_keys,
   output logic                          status_busy,
@@ -175,11 +174,9 @@ module hj_front
     if (rst) begin
       pass_open <= 1'b0;
       status_busy <= 1'b0;
-      core_idle <= 1'b0;
     end else begin
       pass_open <= pass_open_next;
       status_busy <= busy_next;
-      core_idle <= !busy_next && !sketch_busy;
     end
   end
 

@@ -36,7 +36,9 @@ module hj_sketch
   // arrival registers
   // The clear is registered from the reset as well as from start, so the reset reaches the wide
   // clear fan-out from a flop. It holds one cycle past the reset, when no key can arrive. A key
-  // that meets a clear is dropped on arrival, so the update after a clear sees no hit.
+  // that meets a clear is dropped on arrival, so the update after a clear sees no hit. The
+  // threshold is taken when a pass starts and holds through the pass and its freeze, so a value
+  // that arrives during a pass applies from the next sketch pass.
   logic                  clear;
   logic                  finish_q;
   logic                  arrival_valid;
@@ -59,7 +61,12 @@ module hj_sketch
 
   always_ff @(posedge clk) begin
     arrival_key <= key;
-    hot_min_q <= hot_min;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      hot_min_q <= hot_min;
+    end
   end
 
   // sketch entries

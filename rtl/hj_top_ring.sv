@@ -14,7 +14,6 @@ module hj_top_ring
   input  logic                    ring_in_frame,
   output logic [7:0]              ring_out_data,
   output logic                    ring_out_frame,
-  input  logic                    core_idle,
   output logic [COUNT_BITS-1:0]   hot_min,
   output logic                    config_loaded,
   input  logic [15:0]             status_passes,
@@ -107,7 +106,6 @@ module hj_top_ring
     .ring_written (hot_min_written),
     .clk          (clk),
     .core_rst     (core_rst),
-    .core_idle    (core_idle),
     .core_value   (hot_min),
     .core_loaded  (config_loaded)
   );

@@ -91,7 +91,6 @@ module mariestad_hj
   // configuration and status
   logic [COUNT_BITS-1:0] hot_min;
   logic                  config_loaded;
-  logic                  core_idle;
   logic [15:0]           status_passes;
   logic [5:0]            status_hot_keys;
   logic                  status_busy;
@@ -110,7 +109,6 @@ module mariestad_hj
     .in_tready           (front_ready),
     .hot_min             (hot_min),
     .config_loaded       (config_loaded),
-    .core_idle           (core_idle),
     .status_passes       (status_passes),
     .status_hot_keys     (status_hot_keys),
     .status_busy         (status_busy),
@@ -151,7 +149,6 @@ module mariestad_hj
     .ring_in_frame       (ring_in_frame),
     .ring_out_data       (ring_data[0]),
     .ring_out_frame      (ring_frame[0]),
-    .core_idle           (core_idle),
     .hot_min             (hot_min),
     .config_loaded       (config_loaded),
     .status_passes       (status_passes),
