@@ -57,13 +57,15 @@ Clocks and resets
 ``clk`` (938 ps) and ``ring_clk`` (10 ns) are asynchronous. Every path between them inside the block
 goes through a two-flop synchronizer or through a held register that such a synchronizer qualifies,
 and the SDC bounds these paths with ``set_max_delay`` rather than cutting them. The chip needs no
-relation between the two clocks.
+phase relation between the two clocks. The reset lengths below, and the bounds in ring cycles in
+the interface description, hold at the rated clocks.
 
 ``rst_n`` and ``ring_rst_n`` are synchronous to their own clocks and active low. Each is registered
 at the pins, so the reset source must meet the 50% input budget of its clock. Hold ``rst_n`` low for
-at least 64 ``clk`` cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles. Either reset can be
-applied alone, and ``in_tready`` stays low after a core reset until the ring side has sent the
-configuration again, about ten ring cycles after both resets have ended.
+at least 64 ``clk`` cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles. With a slower
+clock on either side, each reset must also last at least three cycles of the other clock. Either
+reset can be applied alone, and ``in_tready`` stays low after a core reset until the ring side has
+sent the configuration again, within ten ring cycles after both resets have ended.
 
 Port timing
 -----------

@@ -7,8 +7,8 @@ spills on the result port. A register ring on its own slow clock configures the 
 its status. This document gives what can be seen at the ports of the top (``mariestad_hj``) and
 of the join lane (``hj_lane``), in enough detail to write a testbench and a reference model.
 
-Sizes used below come from the package ``hj_pkg``: ``HOT_KEYS`` (16), ``SKETCH_ENTRIES``
-(``4 * HOT_KEYS``, 64), 8 lanes, 256 buckets of 4 slots per lane, and a hot table of 256
+Sizes used below come from the package ``hj_pkg``: ``HOT_KEYS`` (8), ``SKETCH_ENTRIES``
+(``4 * HOT_KEYS``, 32), 8 lanes, 256 buckets of 4 slots per lane, and a hot table of 256
 entries per lane.
 
 Top-level ports
@@ -206,7 +206,8 @@ Every pass, even one of a single empty beat, ends with exactly one result beat t
 next pass leaves before it. A sketch pass and a pass of type 3 give no results, so their last beat
 has ``out_tkeep`` all low. Passes can follow each other back to back. The engine holds
 ``in_tready`` low while it finishes work that the next pass depends on (freezing the hot set),
-so the host needs no gap between passes.
+so the host needs no gap between passes. The engine can take the next pass's first two beats before
+it holds ``in_tready`` low for the freeze.
 
 A build pass adds to what earlier build passes stored. Nothing but a sketch pass or a core reset
 clears the tables. Out-of-order passes are allowed and defined by the same rules. A probe pass
@@ -268,8 +269,8 @@ heavy keys of 200, 150 and 130 copies, the first gets a run of 200, the second a
 third stays cold.
 
 The freeze clears every table and replaces the hot set, even for an empty sketch pass, which
-leaves the hot set empty. The ``HOT_MIN`` in force when a pass starts applies to the whole pass and
-its freeze.
+leaves the hot set empty. The ``HOT_MIN`` in force when a sketch pass starts applies to the whole
+pass and its freeze. Section Register ring gives which value that is.
 
 Build
 -----
@@ -288,11 +289,11 @@ Probe
 -----
 
 A probe whose key is in the hot set is a hot probe. It returns one hot match for each tuple in its
-key's run, in run order. Any lane can serve it, so the lane field of a hot result is free, as it is for a hot spill. A cold
-spill carries its owner lane. A cold
-probe goes to its owner lane, reads its bucket, and returns one cold match for each full slot
-whose key equals the probe key, in slot order. A match carries the key, the build row ID and the
-probe row ID.
+key's run, in run order. Any lane can serve it. The lane field of a hot result or a hot spill names
+whichever lane served it, so each lane's ``MATCHES`` and ``SPILLS`` count the results with its
+number. A cold spill carries its owner lane. A cold probe goes to its owner lane, reads its bucket,
+and returns one cold match for each full slot whose key equals the probe key, in slot order. A
+match carries the key, the build row ID and the probe row ID.
 
 Order of results
 ----------------
@@ -316,8 +317,9 @@ Throughput
 Each lane takes one cold or hot operation per cycle, and each lane returns one result per cycle.
 A probe pass whose beats each hold four cold probes owned by four different lanes, each with one
 match, runs at one beat per cycle with ``out_tready`` high. A build beat with ``h`` hot tuples and at
-most ``c`` cold tuples for any one lane needs at least ``h + c`` cycles. A sketch pass takes one key a
-cycle, so four cycles a full beat, and the freeze at its end takes up to 200 cycles.
+most ``c`` cold tuples for any one lane needs at least ``h + c`` cycles. A sketch pass takes one
+cycle for each present key, and one for a beat without any, and the freeze at its end takes up to
+200 cycles. Beside the freeze, what a pass boundary costs at the input is not specified.
 
 Register ring
 -------------
@@ -338,7 +340,8 @@ ring cycles, the first marked by ``ring_in_frame``.
    * - 2 to 5
      - data, least significant byte first
    * - 6
-     - status: bit 0 done, bit 1 core in reset, bit 2 no such register; the host sends zero
+     - status: bit 0 done, bit 1 core in reset (reads of core registers only), bit 2 no such
+       register; the host sends zero
 
 A node acts only on a frame whose hop count is 0. It then sets the hop count to 15, so no later node
 acts. A node passes a hop count of 15 unchanged and decrements any count from 1 to 14. So node
@@ -385,7 +388,10 @@ Top registers (node 0):
      - ``STATUS``
      - read, core
      -
-     - bits 15:0 passes completed, bits 21:16 hot keys frozen, bit 24 pass in progress
+     - bits 15:0 passes whose last beat has gone to the lanes, counted before their results have
+       left; bits 21:16 hot keys frozen; bit 24 pass in progress, input side only: set from a
+       pass's first beat until its last beat has gone to the lanes, while its results can still be
+       leaving; other bits read as zero
    * - 0x04
      - ``TKEEP_ERRORS``
      - read, core
@@ -416,35 +422,40 @@ Lane registers (nodes 1 to 8):
      - ``INSERTS``
      - read, core
      -
-     - cold tuples stored since reset, wrapping
+     - cold tuples stored since reset, 32 bits, wrapping
    * - 0x03
      - ``SPILLS``
      - read, core
      -
-     - spills returned since reset, wrapping
+     - spills returned since reset, 32 bits, wrapping
    * - 0x04
      - ``MATCHES``
      - read, core
      -
-     - matches returned since reset, wrapping
+     - matches returned since reset, 32 bits, wrapping
 
 Core registers are counted on ``clk`` and copied to the ring side as a snapshot, by a request and
 acknowledge handshake that repeats while both sides are out of reset. A read returns the latest
-snapshot, which is at most about 10 ring cycles old. After a ring reset alone, the first reads can
-return the last snapshot from before the reset, until the first transfer after it completes (about
-three ring cycles).
+snapshot, which at the rated clocks is at most 12 ring cycles old when the frame passes its node.
+After a ring reset alone, reads can return a snapshot taken before the reset for at most 12 ring
+cycles after it ends.
 
 Configuration (``HOT_MIN``) is held on the ring side and sent to the core by the same kind of
-handshake, after every write and after either reset ends. The core applies the latest value it
-has received only between passes, so a write or a ring reset never changes a pass in progress.
+handshake, after every write and after either reset ends. A pass whose first beat is taken after a
+``HOT_MIN`` write's frame has returned, or more than ten ring cycles after a ring reset ends, uses
+the new value. An earlier one may use the value before it. The core applies each value as it
+arrives, and the sketch takes the value in force when a sketch pass starts and holds it through
+the pass and its freeze, so a write or a ring reset never changes a pass in progress.
 
 Resets
 ------
 
-Both resets are synchronous and active low. Each is registered at the pins before it fans out.
-The first register on every input port takes no reset and sits at the same depth as the reset
-register, so a beat or a ring byte in the first cycle after a reset is either taken whole or
-refused, never cut.
+Both resets are synchronous and active low. Each is registered at the pins before it fans out. A
+reset starts at the first edge of its clock that samples its pin low and ends at the first edge that
+samples it high, and every bound in this document that counts from a reset's start or end counts
+from those edges. The first register on every input port takes no reset and sits at the same depth
+as the reset register, so a beat or a ring byte in the first cycle after a reset is either taken
+whole or refused, never cut.
 
 .. list-table::
    :header-rows: 1
@@ -460,25 +471,32 @@ refused, never cut.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - Returns the ring-side registers (``HOT_MIN``, ``SCRATCH``) to their reset values and clears
-       the ring pipeline. ``ring_out_frame`` is low while it is held. The core keeps its passes and
-       tables, and takes the reset value of ``HOT_MIN`` at its next pass boundary.
+       the ring pipeline. ``ring_out_frame`` is low from the third ``ring_clk`` edge that samples
+       ``ring_rst_n`` low, and a frame on its way out when the reset starts is cut. The core keeps
+       its passes and tables, and the reset value of ``HOT_MIN`` reaches it as section Register
+       ring gives.
 
 The minimum lengths cover the reset registers, the pipelines and a synchronizer on the other clock,
 which must see the reset for at least three of its own cycles. 64 core cycles are 60 ns, six
-ring cycles, and 8 ring cycles are 80 ns, 85 core cycles.
+ring cycles, and 8 ring cycles are 80 ns, 85 core cycles. These lengths hold at the rated clocks.
+With a slower clock on either side, each reset must also last at least three cycles of the other
+clock.
 
 After ``rst_n`` rises, ``in_tready`` stays low until the core has received the configuration again
-from the ring side, so the first pass after a core reset always uses the ``HOT_MIN`` that the ring
-reads back. This takes about ten ring cycles after both resets have ended. A ring frame sent in the
-first ring cycle after ``ring_rst_n`` rises is handled like any other. Frames sent while
-``ring_rst_n`` is low are lost.
+from the ring side, and it rises within ten ring cycles after both resets have ended. So the first
+pass after a core reset uses the ``HOT_MIN`` that the ring reads back when ``in_tready`` rises,
+unless a ``HOT_MIN`` write is on the ring then, or a write or a ring reset follows (section
+Register ring). A ring frame sent in the first ring cycle after ``ring_rst_n`` rises is handled
+like any other. Frames sent while ``ring_rst_n`` is low are lost.
 
 Each side sees the other's reset through a synchronizer and restarts its handshakes only when both
 are out of reset. Data crossing a clock boundary is held in a shadow register that no reset clears
 and that loads only while request and acknowledge are both low. A ring write during a pending
 transfer changes only the ring-side register, and the next transfer starts after the acknowledge
 falls. From the moment the ring side sees a core reset, reads of core registers return the
-core-in-reset bit until the first snapshot transfer that starts after both resets have ended.
+core-in-reset bit until the first snapshot transfer that starts after both resets have ended. At
+the rated clocks that is from at most five ring cycles after ``rst_n`` is first sampled low until
+at most ten ring cycles after both resets have ended.
 
 Where requests meet
 -------------------

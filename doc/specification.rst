@@ -54,19 +54,21 @@ space-saving rule, so any key that occurs more than ``N / SKETCH_ENTRIES`` times
 keys is still in the sketch at the end, and for every entry ``count - error`` is a lower bound and
 ``count`` an upper bound of the key's true count.
 
-The inherited error matters for a build sorted by key. With 8,000 tuples and 64 entries, a key of
+The inherited error matters for a build sorted by key. With 4,000 tuples and 32 entries, a key of
 200 copies is evicted and re-inserted many times if entries are ranked by count alone, and the
 sketch ends full of keys seen once whose counts were inherited. Ranking by ``count - error`` puts
 the heavy keys first: every key above 125 copies is kept, and its ``count - error`` is at least its
 copies after its last insertion.
 
-At the freeze an entry qualifies if ``count - error`` reaches ``HOT_MIN``. The qualifying entries
-are ranked by ``count - error`` and taken in that order, at most ``HOT_KEYS`` of them and only while
-the hot table has room. Each hot key gets a run of ``min(count, 256 - base)`` entries, in rank order
-from base 0, so the run holds every copy that the sketch could have counted, up to the size of the
-hot table. Build tuples of a hot key beyond its run are returned as hot spills. So every key above
-the guarantee is held by the sketch, and the heaviest of them become hot until the hot table is
-full.
+The sketch takes ``HOT_MIN`` from the core's copy when a sketch pass starts and holds it through the
+pass and its freeze. The core's copy takes each value from the ring side as it arrives, so a value
+that arrives during a pass applies from the next sketch pass. At the freeze an entry qualifies if
+``count - error`` reaches that ``HOT_MIN``. The qualifying entries are ranked by ``count - error``
+and taken in that order, at most ``HOT_KEYS`` of them and only while the hot table has room. Each
+hot key gets a run of ``min(count, 256 - base)`` entries, in rank order from base 0, so the run
+holds every copy that the sketch could have counted, up to the size of the hot table. Build tuples
+of a hot key beyond its run are returned as hot spills. So every key above the guarantee is held by
+the sketch, and the heaviest of them become hot until the hot table is full.
 
 The match-and-increment is a one-cycle loop, so that a key repeated on every cycle never stalls.
 The 32-bit compare of the next key against every entry runs one stage ahead and is corrected for
@@ -266,8 +268,9 @@ sends the configuration again, and ``in_tready`` stays low until the core has it
 sketch pass started right after a core reset would freeze with the core's reset value of
 ``HOT_MIN`` while the ring still reads back the value that software wrote.
 
-A ring reset alone returns the ring-side registers to their reset values. Configuration reaches the
-core only between passes, so a ring reset never changes a pass in progress.
+A ring reset alone returns the ring-side registers to their reset values, and the ring side then
+sends ``HOT_MIN`` to the core again. The sketch reads it only when a sketch pass starts, so a ring
+reset never changes a pass in progress.
 
 Both clock crossings use a request and acknowledge handshake with held data. The held data sits in a
 shadow register that no reset clears and that loads only while request and acknowledge are both
@@ -421,6 +424,10 @@ package bumps, one VDD and one VSS site every 50 um, each spread over the straps
 M7 and M8 pair their rails every 5.4 um, the pitch of the lanes' M6 pins. Each lane draws about
 37 mA, and with M7 and M8 at twice and four times that pitch the thin M7 straps and the M8 runs to
 the nearest M9 strap dropped 25 to 28 mV at the lanes; at 5.4 um the top reads about 10 mV (1.5%).
+The M7 straps take 2 x 0.544 um of every 5.4 um, about 20% of M7. M7 also carries signals in the
+other 80%: the south edge's ports, the ECO rounds' routes on M2 to M7, and the nets that the fifth
+round routes again on M4 to M7 for flat timing. A sparser M7 would give them more tracks, but it
+missed the 2% drop limit at the lanes.
 
 Static drop is held to 3% per rail. The two levels' drops add, so the limit is shared as 1% inside a
 lane and 2% at the top. The requirements take each SRAM as 1.5 mW at full load. The SRAM's own view

@@ -22,9 +22,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # pitch the thin M7 straps and the M8 runs to the nearest M9 strap dropped 25 to 28 mV (3.6% and
 # 3.9%) at the lane nodes. The straps take 2 x 0.544 um of every 5.4 um, about 20% of M7, and M7
 # also carries signals: the south edge's ports, the ECO rounds' routes on M2 to M7 (the guides of
-# the south ports' nets run over the lanes between the straps), and the fifth round's gate enable
-# nets on M4 to M7. Those signals keep the other 80%; a sparser M7 would free tracks there but
-# miss the 2% drop limit at the lanes.
+# the south ports' nets run over the lanes between the straps), and the nets that the fifth round
+# routes again on M4 to M7 for flat timing. Those signals keep the other 80%; a sparser M7 would
+# free tracks there but miss the 2% drop limit at the lanes.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
