@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working concrete
 cases through it. A second review of the plan added cases S1 and S2. Each row gives the failing
-case, its severity, the fix now in the design, and the testbench run (``+test=NAME``) or flow run
-that covers it.
+case, its severity, the fix now in the design, and the testbench run (``+test=NAME``), script or
+flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +48,10 @@ that covers it.
      - Two writes of ``HOT_MIN`` during a pass, or a reset during a transfer, change the held data
        while a request is live, so the core can capture a mix of old and new bits.
      - Shadow registers that no reset clears and that load only while request and acknowledge are
-       low. A write during a transfer waits for the next one.
-     - ``handshake_reset``, ``both_resets``; sign-off ``crossings``
+       low. The acknowledge falls only after the synchronized request has fallen. A write during a
+       transfer waits for the next one.
+     - ``scripts/cdc_formal.sh`` (``shadow_stable`` and ``acknowledge_held`` proved on every
+       crossing)
    * - R6
      - serious
      - A frame with hop 0 is acted on by node 0, which forwards hop 0, so every lane acts too.

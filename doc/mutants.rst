@@ -50,12 +50,15 @@ Not killed
    * - lane 8
      - ``hj_cdc_snapshot.sv:106``, the acknowledge falls one ring cycle after each copy, even
        while the request is still high.
-     - Equivalent in simulation. The core side still sees the acknowledge, lowers its request and
-       reloads the shadow only while the acknowledge it sees is low, so every copy is a whole and
-       recent value. The handshake only runs faster, and reads return fresher counts, which the
-       interface allows (Interface of mariestad-hj, section Register ring). The ring side can now
-       copy the shadow soon after a reload, a hazard for a real crossing that a simulation without
-       delays can't show. The ``crossings`` check at sign-off covers the structure.
+     - Equivalent at the ports in a simulation without delays. While the synchronized request is
+       still high the ring side copies the shadow again, and the core side, which has already
+       lowered its request, can reload the shadow in the same ring cycle. On silicon that copy can
+       mix old and new bits, but a simulation only ever copies a whole and recent value, and reads
+       that return fresher counts are allowed (Interface of mariestad-hj, section Register ring).
+       ``scripts/cdc_formal.sh`` fails on this change, with ``acknowledge_held`` in the snapshot
+       crossing of the lane's and the top's ring node. Sign-off's mutant runs simulate the lane as
+       one flat module that Yosys elaborates without assertions, so no check inside the lane takes
+       part in them, and the ``crossings`` check judges only the synchronizer structure.
    * - lane 94
      - ``hj_hot_table.sv:107``, a hot insert starts while the run reader is busy or in the cycle
        after a run setup or a clear.

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Landing checks: model, benches, the lane's flow to placement, early sign-off and the floorplan
+# Landing checks: model, benches, the crossings' proof, the lane's flow to placement, early sign-off
+# and the floorplan
 set -uo pipefail
 
 MUTANTS=${MUTANTS:-1}
@@ -28,7 +29,7 @@ if [ ${#missing_packages[@]} -gt 0 ]; then
   apt-get update -q
   DEBIAN_FRONTEND=noninteractive apt-get install -y -q "${missing_packages[@]}"
 fi
-for tool in signoff verilator yosys openroad python3 make; do
+for tool in signoff verilator yosys sby openroad python3 make; do
   if ! command -v "$tool" > /dev/null; then
     echo "ci: $tool is not installed, so the checks can't run"
     echo "0 passed, 1 failed"
@@ -86,6 +87,9 @@ step model python3 model/test_model.py
 # benches on the RTL
 step lane-bench signoff_checked lane-bench signoff/hj_lane.toml --only "$bench_checks"
 step top-bench signoff_checked top-bench signoff/mariestad_hj.toml --only "$bench_checks"
+
+# handshake rules of the clock crossings, proved on the RTL
+step cdc-formal env OUT=build/ci/cdc_formal scripts/cdc_formal.sh
 
 # lane flow through placement
 step lane-place make LEVEL=hj_lane place

@@ -100,6 +100,9 @@ step lane-scan env NETLIST=$LANE/final.v scripts/scan_shift.sh hj_lane
 step top-scan env NETLIST=$TOP/final.v LANE_NETLIST=$LANE/final.v scripts/scan_shift.sh mariestad_hj
 step four-state scripts/four_state.sh
 
+# handshake rules of the clock crossings, proved on the RTL
+step cdc-formal env OUT=$OUT/cdc_formal scripts/cdc_formal.sh
+
 # the sign-off runs' verdicts
 step top-signoff finish_whole mariestad_hj
 
