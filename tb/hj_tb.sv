@@ -38,6 +38,7 @@ module hj_tb;
   localparam int PASS_SKETCH = 0;
   localparam int PASS_BUILD = 1;
   localparam int PASS_PROBE = 2;
+  localparam int PASS_NONE = 3;
 
   // result kinds of the case files
   localparam int KIND_COLD_MATCH = 0;
@@ -153,6 +154,15 @@ module hj_tb;
     int expected_inserts [LANES];
     int expected_spills [LANES];
     int expected_matches [LANES];
+
+    // check keys and the tables as the model holds them
+    int          check_copies [$] = '{150, 30, 10, 6, 4, 3, 2, 1};
+    int          check_hot_min = 0;
+    int          check_passes = 0;
+    int          check_serial = 0;
+    logic [31:0] check_rows [int][$];
+    int          check_run_fill [int];
+    int          bucket_fill [int];
 
     // bucket sweep keys
     logic [31:0] sweep_keys [int];
@@ -402,19 +412,26 @@ module hj_tb;
     function int add_hot_min_sketch(input int hot_min, input int gap);
       int          counts [$];
       logic [31:0] keys [$];
-      logic [31:0] shuffle_state;
-      logic [31:0] held;
-      int          other;
-      int          pass;
-      logic [255:0] data;
-      logic [31:0]  keep;
-      int           slot;
       counts = '{60, 30, 10, 10, 10, 10, 2, 2, 2, 2, 1, 1, 1, 1};
       foreach (counts[index]) begin
         for (int copy = 0; copy < counts[index]; copy++) begin
           keys.push_back(32'h7000_0101 * (index + 1));
         end
       end
+      return add_shuffled_sketch("hot_min_sketch", 0, keys, hot_keys_for(hot_min, counts), gap, gap);
+    endfunction
+
+    // a sketch pass of the given keys in a fixed shuffled order, four a beat
+    function int add_shuffled_sketch(input string case_name, input int local_number, input logic [31:0] keys [$],
+                                     input int hot_keys, input int first_gap, input int gap);
+      logic [31:0]  shuffle_state;
+      logic [31:0]  held;
+      int           other;
+      int           pass;
+      logic [255:0] data;
+      logic [31:0]  keep;
+      int           slot;
+      int           beats;
       shuffle_state = 32'h2545f491;
       for (int index = keys.size() - 1; index > 0; index--) begin
         other = int'(step_random(shuffle_state) % (index + 1));
@@ -422,16 +439,18 @@ module hj_tb;
         keys[index] = keys[other];
         keys[other] = held;
       end
-      pass = add_pass("hot_min_sketch", 0, PASS_SKETCH, hot_keys_for(hot_min, counts));
+      pass = add_pass(case_name, local_number, PASS_SKETCH, hot_keys);
       data = '0;
       keep = '0;
       slot = 0;
+      beats = 0;
       foreach (keys[index]) begin
         data[64 * slot +: 64] = {32'h5000_0000 + index, keys[index]};
         keep[8 * slot +: 8] = 8'hff;
         slot = slot + 1;
         if (slot == 4 || index == keys.size() - 1) begin
-          add_beat(pass, gap, PASS_SKETCH, index == keys.size() - 1, keep, data);
+          add_beat(pass, beats == 0 ? first_gap : gap, PASS_SKETCH, index == keys.size() - 1, keep, data);
+          beats = beats + 1;
           data = '0;
           keep = '0;
           slot = 0;
@@ -474,6 +493,162 @@ module hj_tb;
         end
         add_beat(pass, 0, PASS_PROBE, beat == 511, keep, data);
       end
+    endfunction
+
+    // Check keys: eight keys that a check sketch pass holds with check_copies copies each, so the
+    // hot set that it freezes shows the HOT_MIN it used. The bench keeps what the tables hold for
+    // them, and a probe pass of the check keys shows by its hot flags which keys are hot.
+    function logic [31:0] check_key(input int index);
+      return 32'h6b00_0d0b * 32'(index + 1);
+    endfunction
+
+    function int check_index(input logic [31:0] key);
+      for (int index = 0; index < check_copies.size(); index++) begin
+        if (check_key(index) == key) begin
+          return index;
+        end
+      end
+      return -1;
+    endfunction
+
+    function bit check_hot(input int index);
+      return index >= 0 && check_hot_min > 0 && check_copies[index] >= check_hot_min;
+    endfunction
+
+    // tables as a freeze or a core reset leaves them, with the hot set of hot_min (0 for none)
+    function void check_tables_cleared(input int hot_min);
+      check_hot_min = hot_min;
+      check_rows.delete();
+      check_run_fill.delete();
+      bucket_fill.delete();
+    endfunction
+
+    function int add_check_sketch(input int hot_min, input int first_gap, input int gap);
+      logic [31:0] keys [$];
+      int          pass;
+      foreach (check_copies[index]) begin
+        for (int copy = 0; copy < check_copies[index]; copy++) begin
+          keys.push_back(check_key(index));
+        end
+      end
+      pass = add_shuffled_sketch("hot_min_check", check_passes, keys, hot_keys_for(hot_min, check_copies),
+                                 first_gap, gap);
+      check_passes = check_passes + 1;
+      check_tables_cleared(hot_min);
+      return pass;
+    endfunction
+
+    // one build tuple, with the spill that the model gives when its run or bucket is full
+    function void store_build(input int pass, input logic [31:0] key, input logic [31:0] row);
+      int          index;
+      logic [10:0] hash;
+      int          table_index;
+      index = check_index(key);
+      hash = hash_key(key);
+      table_index = int'(hash);
+      if (check_hot(index)) begin
+        if (!check_run_fill.exists(index)) begin
+          check_run_fill[index] = 0;
+        end
+        if (check_run_fill[index] < check_copies[index]) begin
+          check_run_fill[index] = check_run_fill[index] + 1;
+          check_rows[index].push_back(row);
+        end else begin
+          add_result(pass, KIND_HOT_SPILL, ANY_LANE, key, row, 32'h0);
+        end
+      end else begin
+        if (!bucket_fill.exists(table_index)) begin
+          bucket_fill[table_index] = 0;
+        end
+        if (bucket_fill[table_index] < 4) begin
+          bucket_fill[table_index] = bucket_fill[table_index] + 1;
+          if (index >= 0) begin
+            check_rows[index].push_back(row);
+          end
+        end else begin
+          add_result(pass, KIND_COLD_SPILL, int'(hash[2:0]), key, row, 32'h0);
+        end
+      end
+    endfunction
+
+    // A build pass of the check keys in its first two beats, then filler beats of sweep keys. The
+    // four tuples of a filler beat go to one lane, so each filler beat takes four cycles to send.
+    function int add_check_build(input int first_gap, input int gap, input int filler_beats);
+      int           pass;
+      logic [255:0] data;
+      logic [31:0]  keep;
+      logic [31:0]  key;
+      logic [31:0]  row;
+      pass = add_pass("hot_min_check", check_passes, PASS_BUILD, 0);
+      check_passes = check_passes + 1;
+      for (int beat = 0; beat < 2 + filler_beats; beat++) begin
+        data = '0;
+        keep = '1;
+        for (int tuple = 0; tuple < 4; tuple++) begin
+          key = beat < 2 ? check_key(4 * beat + tuple) : sweep_key(8 * (4 * (beat - 2) + tuple) + beat % 8);
+          row = 32'hb700_0000 + 32'(check_serial);
+          check_serial = check_serial + 1;
+          data[64 * tuple +: 64] = {row, key};
+          store_build(pass, key, row);
+        end
+        add_beat(pass, beat == 0 ? first_gap : gap, PASS_BUILD, beat == 1 + filler_beats, keep, data);
+      end
+      return pass;
+    endfunction
+
+    // one probe of each check key: a hot key returns hot matches from any lane, a cold key cold
+    // matches from its owner lane
+    function int add_check_probe(input int first_gap);
+      int           pass;
+      logic [255:0] data;
+      logic [31:0]  key;
+      logic [31:0]  probe_row;
+      logic [10:0]  hash;
+      int           index;
+      pass = add_pass("hot_min_check", check_passes, PASS_PROBE, 0);
+      check_passes = check_passes + 1;
+      for (int beat = 0; beat < 2; beat++) begin
+        data = '0;
+        for (int tuple = 0; tuple < 4; tuple++) begin
+          index = 4 * beat + tuple;
+          key = check_key(index);
+          hash = hash_key(key);
+          probe_row = 32'he700_0000 + 32'(check_serial);
+          check_serial = check_serial + 1;
+          data[64 * tuple +: 64] = {probe_row, key};
+          if (check_rows.exists(index)) begin
+            for (int position = 0; position < check_rows[index].size(); position++) begin
+              if (check_hot(index)) begin
+                add_result(pass, KIND_HOT_MATCH, ANY_LANE, key, check_rows[index][position], probe_row);
+              end else begin
+                add_result(pass, KIND_COLD_MATCH, int'(hash[2:0]), key, check_rows[index][position], probe_row);
+              end
+            end
+          end
+        end
+        add_beat(pass, beat == 0 ? first_gap : 0, PASS_PROBE, beat == 1, '1, data);
+      end
+      return pass;
+    endfunction
+
+    // A probe pass of keys that no build holds, or a pass of type 3 of the check keys, both
+    // without results.
+    function int add_quiet_pass(input int kind, input int first_gap, input int gap, input int beats);
+      int           pass;
+      logic [255:0] data;
+      logic [31:0]  key;
+      pass = add_pass("hot_min_check", check_passes, kind, 0);
+      check_passes = check_passes + 1;
+      for (int beat = 0; beat < beats; beat++) begin
+        data = '0;
+        for (int tuple = 0; tuple < 4; tuple++) begin
+          key = kind == PASS_PROBE ? 32'h0bad_5000 + 32'(4 * beat + tuple) : check_key((4 * beat + tuple) % 8);
+          data[64 * tuple +: 64] = {32'hf700_0000 + 32'(check_serial), key};
+          check_serial = check_serial + 1;
+        end
+        add_beat(pass, beat == 0 ? first_gap : gap, 2'(kind), beat == beats - 1, '1, data);
+      end
+      return pass;
     endfunction
 
     // A build and a probe pass with an empty hot set, so every tuple is cold and the bench can
@@ -2158,6 +2333,95 @@ module hj_tb;
     end
   endtask
 
+  // HOT_MIN changed inside a long pass, by a write or by a ring reset, then passes back to back up
+  // to a check sketch pass. That pass starts hundreds of cycles after the new value is read back,
+  // so it must freeze with it, and a check sketch pass that is itself the long pass must freeze
+  // with the value in force at its start (Interface of mariestad-hj, section Register ring). A
+  // build and a probe of the check keys follow each check sketch pass and show its hot set by their
+  // hot flags, and STATUS is read once every pass has ended.
+  int hot_min_now = 2;
+
+  task automatic hot_min_case(input string what, input int long_kind, input bit by_reset, input int value,
+                              input bit middle_none, input bit middle_probe, input int idle);
+    int long_pass;
+    int sketch_pass;
+    int new_value;
+    int changed_cycle;
+    int margin;
+    new_value = by_reset ? 2 : value;
+
+    // the long pass, then the passes back to back with idle cycles before each
+    case (long_kind)
+      PASS_SKETCH: long_pass = board.add_check_sketch(hot_min_now, 0, 16);
+      PASS_BUILD: long_pass = board.add_check_build(0, 20, 58);
+      default: long_pass = board.add_quiet_pass(long_kind, 0, 20, 60);
+    endcase
+    if (long_kind == PASS_SKETCH) begin
+      void'(board.add_check_build(idle, 0, 0));
+      void'(board.add_check_probe(idle));
+    end
+    if (middle_none) begin
+      void'(board.add_quiet_pass(PASS_NONE, idle, 0, 2));
+    end
+    if (middle_probe) begin
+      void'(board.add_quiet_pass(PASS_PROBE, idle, 0, 2));
+    end
+    sketch_pass = board.add_check_sketch(new_value, idle, 0);
+    void'(board.add_check_build(0, 0, 0));
+    void'(board.add_check_probe(0));
+
+    // the change, read back while the long pass still has hundreds of cycles to run
+    wait_accepted(long_pass);
+    wait_cycles(40);
+    if (by_reset) begin
+      ring_reset(RING_RESET_CYCLES);
+    end else begin
+      ring_write(0, REG_HOT_MIN, value);
+    end
+    ring_expect(0, REG_HOT_MIN, new_value);
+    hot_min_now = new_value;
+    changed_cycle = int'(board.cycle);
+    if (board.drive_index >= board.pass_beat_start[long_pass] + board.pass_beat_count[long_pass]) begin
+      board.fail($sformatf("%s: the long pass ended before HOT_MIN was read back", what));
+    end
+    wait_passes_done(40000);
+    margin = board.pass_last_accept[long_pass] - changed_cycle;
+    if (margin < 100) begin
+      board.fail($sformatf("%s: the long pass ended %0d cycles after HOT_MIN was read back, fewer than 100",
+                           what, margin));
+    end
+    for (int pass = long_pass + 1; pass <= sketch_pass; pass++) begin
+      $display("%s: first beat of pass %0d taken %0d cycles after the last beat of pass %0d", what,
+               board.pass_local[pass], board.pass_first_accept[pass] - board.pass_last_accept[pass - 1],
+               board.pass_local[pass - 1]);
+    end
+    if (long_kind != PASS_SKETCH
+        && board.pass_first_accept[long_pass + 1] != board.pass_last_accept[long_pass] + idle + 1) begin
+      board.fail($sformatf("%s: the pass after the long pass was not taken %0d cycles after it", what, idle + 1));
+    end
+    check_top_counters();
+    $display("%s: HOT_MIN %0d read back %0d cycles before the long pass ended, sketch pass %0d expects %0d hot keys",
+             what, new_value, margin, board.pass_local[sketch_pass], board.pass_hot_keys[sketch_pass]);
+  endtask
+
+  task automatic run_hot_min_passes();
+    board.check_tables_cleared(0);
+    hot_min_case("write in a build pass", PASS_BUILD, 1'b0, 31, 1'b0, 1'b0, 0);
+    hot_min_case("write in a build pass, 4 idle cycles", PASS_BUILD, 1'b0, 3, 1'b0, 1'b0, 4);
+    hot_min_case("write in a pass of type 3, probe pass next", PASS_NONE, 1'b0, 11, 1'b0, 1'b1, 0);
+    hot_min_case("write in a sketch pass", PASS_SKETCH, 1'b0, 4, 1'b0, 1'b0, 0);
+    hot_min_case("write in a probe pass, type 3 and probe passes next", PASS_PROBE, 1'b0, 31, 1'b1, 1'b1, 1);
+    hot_min_case("ring reset in a build pass", PASS_BUILD, 1'b1, 0, 1'b0, 1'b0, 0);
+
+    // HOT_MIN away from its reset value before each further ring reset, written between passes
+    ring_write(0, REG_HOT_MIN, 32'd31);
+    hot_min_now = 31;
+    hot_min_case("ring reset in a build pass, probe pass next, 3 idle cycles", PASS_BUILD, 1'b1, 0, 1'b0, 1'b1, 3);
+    ring_write(0, REG_HOT_MIN, 32'd31);
+    hot_min_now = 31;
+    hot_min_case("ring reset in a sketch pass", PASS_SKETCH, 1'b1, 0, 1'b0, 1'b0, 0);
+  endtask
+
   // HOT_MIN 50 written, then a core reset while it crosses, then the case that needs it
   task automatic run_config_reset();
     int          start;
@@ -2256,6 +2520,7 @@ module hj_tb;
       end
       "config_reset": begin
         board.watchdog_cycles = 100000;
+        run_hot_min_passes();
         run_config_reset();
       end
       default: begin
