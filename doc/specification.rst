@@ -227,10 +227,24 @@ from the first flat run with extracted parasitics (run top-09, SS, ``func``), an
      - unchanged: the 10 ns ring period leaves more than 4 ns on every path
 
 Version 1 gave each side half the period, before any layout. Version 2 gives the top its measured
-share and about 28 ps more, and the lane the rest. The top's share is measured by
-``scripts/budget_shares.tcl`` in the flat run, and ``scripts/check_budgets.py`` adds each port's
-budget to the lane's measured share of the path and holds the sum to 910 ps. The routed lane of
-lane-05 was built against version 1; version 2 takes effect at the lane's next build.
+share and about 28 ps more, and the lane the rest. The lane is built against version 2, and the
+port entries of its sign-off configuration hold its SDC to it, so a lane SDC with smaller delays
+fails sign-off.
+
+The flat run at SS holds the top to the budget at every pin of every lane
+(``scripts/budget_shares.tcl``). It reads each pin's delay and clock from the lane's own SDC and
+measures the top's share from the mean clock arrival at that lane's registers. For an input the
+share is the latest arrival at the lane's first cells, and for an output it is the period less
+the setup uncertainty less the required time at the lane's output driver. Both include the few um
+of wire inside the lane, so they read slightly high. A share over the budget fails the run, and so
+does a pin with no timed path, because its budget then holds for nothing that was measured. The
+exception is a pin that the lane's SDC holds by case analysis (``scan_en``). The run writes each
+pin's share and prints the worst share of each pin group in each lane.
+
+``scripts/check_budgets.py`` measures the lane's own share of each path on the routed lane, from
+the slack of the lane's worst path at the pin, and holds it together with the budget to the
+period less the setup uncertainty. Given the flat run's shares, it also holds the sum of the two
+measured shares to that limit.
 
 Clocks, resets and modes
 ------------------------
@@ -274,7 +288,9 @@ reset never changes a pass in progress.
 
 Both clock crossings use a request and acknowledge handshake with held data. The held data sits in a
 shadow register that no reset clears and that loads only while request and acknowledge are both
-low, so a reset on either side can never tear a word in flight. Each side sees the other's reset
+low, and a side lowers its acknowledge only after it has seen the request fall, so neither a
+reset on either side nor a new value can tear a word in flight (``scripts/cdc_formal.sh`` proves
+both rules on every crossing). Each side sees the other's reset
 through a synchronizer and restarts its handshakes only when both are out of reset.
 
 The minimum reset lengths are 64 ``clk`` cycles for ``rst_n`` and 8 ``ring_clk`` cycles for
@@ -448,9 +464,9 @@ and checks each lane where it stands. Its runs are listed in the design review t
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d7a6501``: ``rtl/`` has not changed since. The first pass through
-routing at both levels called for no RTL change in the lane. At the top it left the skid clock
-gates' enables behind ``out_tready`` short (runs/top-08-clock-tree-and-route.rst). The ECO rounds
-mended them without an RTL change: the gates' clocks are delayed in the ECO rounds, and their
-enable nets are routed on M5 (runs/top-18-flat-layers.rst). Any later RTL change needs a reason
-from a report, a review or a failing test, and is recorded with it.
+The RTL is frozen at commit ``2bfd5f3``: ``rtl/`` has not changed since. The lane's files have not
+changed since commit ``d7a6501``; at ``2bfd5f3`` the top's sketch takes ``HOT_MIN`` when a sketch pass
+starts, and the core side of its crossing applies each value as it arrives. The skid clock gates'
+enables behind ``out_tready`` are mended in the layout, not the RTL: the gates' clocks are delayed
+in the ECO rounds. Any later RTL change needs a reason from a report, a review or a failing test,
+and is recorded with it.

@@ -239,7 +239,7 @@ class Engine:
         self.run_tuples = [[] for _ in self.runs]
 
     def write_hot_min(self, value):
-        # taken by the core at the next pass boundary
+        # the next pass to start takes it
         self.hot_min_register = value & ((1 << self.sizes.count_bits) - 1)
 
     def emit(self, kind, lane, key, build_row, probe_row):

@@ -1,6 +1,8 @@
 #!/bin/bash
 # Flat timing of the top and its eight lanes in OpenSTA, one corner and mode a run.
 # usage: scripts/flat_timing.sh [--placed] CORNER MODE [BUILD], with CORNER ss or ff and MODE func or shift
+# At ss the run also holds the top's share at every lane pin to the lane's budget, and writes the
+# shares to FLAT_SHARES, or to shares.csv in FLAT_WORK unless that is given.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

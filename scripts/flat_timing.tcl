@@ -456,14 +456,24 @@ dict for {side worst} $worst_crossing {
   report_checks -path_delay $side -through [lindex $worst 1] -format full -digits 1
 }
 
-# the top's share of each lane path, for the lane budget's revision (scripts/budget_shares.tcl)
-if {[info exists ::env(FLAT_SHARES)] && $::env(FLAT_SHARES) ne ""} {
+# lane budgets
+# At SS the top's share at every lane pin is held to the lane's budget in its own SDC
+# (scripts/budget_shares.tcl), and written to FLAT_SHARES or the work folder.
+set budget_misses 0
+if {$corner eq "ss"} {
   source scripts/budget_shares.tcl
+} else {
+  puts "\nlane budgets: setup budgets, compared at ss only"
 }
 
 set label [expr {$estimate ? " (ESTIMATE: no parasitics, [expr {$tree ? "propagated" : "ideal"}] clocks)" : ""}]
-if {$failed} {
-  puts "flat timing $corner $mode: FAIL, $failed negative slacks or electrical misses$label"
+# Timing and the lane budgets get a verdict each; the run fails on either.
+set timing_verdict [expr {$failed ? "FAIL, $failed negative slacks or electrical misses" : "PASS"}]
+set budget_verdict [expr {$corner ne "ss" ? "not compared at $corner" :
+  ($budget_misses ? "FAIL, $budget_misses lane pins over their budget or without a timed path" : "PASS")}]
+puts "flat timing $corner $mode: timing $timing_verdict; lane budgets $budget_verdict$label"
+if {$failed || $budget_misses} {
+  puts "flat timing $corner $mode: FAIL$label"
   exit 1
 }
 puts "flat timing $corner $mode: PASS$label"

@@ -77,16 +77,14 @@ step top-floorplan python3 scripts/check_floorplan.py $TOP/final.odb --level mar
 step lane-clocks env CLOCK_DB=$LANE/final.odb $OPENROAD_RUN scripts/clock_report.tcl
 step top-clocks env CLOCK_DB=$TOP/final.odb $OPENROAD_RUN scripts/clock_report.tcl
 
-# lane budgets against the period
-step budgets python3 scripts/check_budgets.py constraints/hj_lane.func.sdc $LANE/final.odb
-
 step lane-signoff finish_whole hj_lane
 start_whole mariestad_hj signoff/mariestad_hj.toml "$JOBS"
 
 # flat timing across the hierarchy on extracted wires
 for corner in ss ff; do
   for mode in func shift; do
-    # At SS the run also writes the top's share of each lane path (scripts/budget_shares.tcl).
+    # At SS the run also holds the top's share at every lane pin to the lane's budget and writes
+    # the shares (scripts/budget_shares.tcl).
     shares=""
     if [ "$corner" = ss ]; then
       shares=build/flatcheck/$corner-$mode/shares.csv
@@ -94,6 +92,10 @@ for corner in ss ff; do
     step flat-$corner-$mode env FLAT_WORK=build/flatcheck/$corner-$mode FLAT_SHARES=$shares scripts/flat_timing.sh $corner $mode
   done
 done
+
+# lane budgets: the lane's measured share of each path, and its sum with the top's measured share
+step budgets python3 scripts/check_budgets.py constraints/hj_lane.func.sdc $LANE/final.odb \
+  --shares build/flatcheck/ss-func/shares.csv
 
 # scan chains and four-state simulation
 step lane-scan env NETLIST=$LANE/final.v scripts/scan_shift.sh hj_lane

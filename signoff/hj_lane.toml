@@ -14,7 +14,8 @@ sdc = ["constraints/hj_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/hj_lane.shift.sdc"]
 
-# Port budgets of the first version: each side of a top-to-lane path gets half the core period.
+# Port budgets of version 2, frozen (mariestad-hj specification, section Lane budgets). The test
+# pins keep half the core period from version 1, and the core pins take the top's measured share.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.469]
@@ -22,6 +23,16 @@ output_ns = [0.0, 0.469]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 against = "mean"
+
+[[timing.port]]
+name = ["rst_n", "tup_valid", "tup_op", "tup_slot", "tup_key", "tup_row", "res_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.640]
+
+[[timing.port]]
+name = ["tup_credit", "res_valid", "res_kind", "res_key", "res_build_row", "res_probe_row"]
+modes = ["func"]
+output_ns = [0.0, 0.510]
 
 [[timing.port]]
 name = ["ring_in_data*", "ring_in_frame", "ring_rst_n", "ring_out_data*", "ring_out_frame", "scan_in[3]", "scan_out[3]"]
