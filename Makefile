@@ -285,13 +285,39 @@ $(OUT)/%.png: $(OUT)/%.odb flow/image.tcl flow/image.py
 	$(call run_stage,image_$*,IMAGE_STAGE=$* $(OPENROAD_RUN) flow/image.tcl)
 
 # views of a hardened block for the level above, each corner in a session of its own
+# A top's Liberty views read its blocks' views at the same corner.
 VIEW_SOURCE ?= $(if $(wildcard $(OUT)/final.odb),final,placed)
-VIEW_FILES = $(OUT)/views/$(DESIGN).lef $(foreach corner,slow typical fast,$(OUT)/views/$(DESIGN)_$(corner).lib)
+VIEW_CORNERS = slow typical fast
+VIEW_FILES = $(OUT)/views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(DESIGN)_$(corner).lib)
 views: $(VIEW_FILES)
 
-$(VIEW_FILES): $(OUT)/views/$(DESIGN)%: $(OUT)/$(VIEW_SOURCE).odb flow/abstract.tcl $(SDC_FUNC)
+$(OUT)/views_lef.stamp: $(OUT)/$(VIEW_SOURCE).odb flow/abstract.tcl FORCE
+	$(stamp)
+
+$(OUT)/views/$(DESIGN).lef: $(OUT)/views_lef.stamp
 	@mkdir -p $(@D)
-	$(call run_stage,views$(basename $*),VIEW=$(or $(patsubst _%,%,$(basename $*)),lef) VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD_RUN) flow/abstract.tcl)
+	$(call run_stage,views_lef,VIEW=lef VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD_RUN) flow/abstract.tcl)
+
+$(foreach corner,$(VIEW_CORNERS),$(OUT)/views_$(corner).stamp): $(OUT)/views_%.stamp: \
+    $(OUT)/$(VIEW_SOURCE).odb flow/abstract.tcl $(SDC_FUNC) \
+    $(foreach block,$(BLOCKS),$(BLOCK_VIEWS)/$(block)_%.lib) FORCE
+	$(stamp)
+
+$(OUT)/views/$(DESIGN)_%.lib: $(OUT)/views_%.stamp
+	@mkdir -p $(@D)
+	$(call run_stage,views_$*,VIEW=$* VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD_RUN) flow/abstract.tcl)
+
+# SPEF of the final database for each timing corner, each in a session of its own
+.PHONY: spef
+SPEF_CORNERS = slow fast
+spef: $(foreach corner,$(SPEF_CORNERS),$(OUT)/final_$(corner).spef)
+
+$(foreach corner,$(SPEF_CORNERS),$(OUT)/spef_$(corner).stamp): $(OUT)/spef_%.stamp: \
+    $(OUT)/final.odb flow/spef.tcl FORCE
+	$(stamp)
+
+$(OUT)/final_%.spef: $(OUT)/spef_%.stamp
+	$(call run_stage,spef_$*,SPEF_CORNER=$* $(OPENROAD_RUN) flow/spef.tcl)
 
 early: $(OUT)/placed.odb
 	signoff run signoff/$(LEVEL).toml --early $(OUT)/placed.odb
@@ -300,12 +326,14 @@ clean-level:
 	rm -rf $(OUT)
 
 # Sign-off of every level from the committed files: the lane to GDS and its views, the top to GDS
-# on them, then the whole sign-off run at both levels and the project's own checks.
+# on them and its own views, then the whole sign-off run at both levels and the project's own
+# checks.
 .PHONY: signoff
 signoff:
 	+$(SUBMAKE) LEVEL=hj_lane final
-	+$(SUBMAKE) LEVEL=hj_lane VIEW_SOURCE=final views
+	+$(SUBMAKE) LEVEL=hj_lane VIEW_SOURCE=final views spef
 	+$(SUBMAKE) LEVEL=mariestad_hj final
+	+$(SUBMAKE) LEVEL=mariestad_hj VIEW_SOURCE=final views spef
 	scripts/signoff.sh
 
 FORCE:

@@ -9,9 +9,11 @@ the port list in the interface description.
 Views
 -----
 
-The flow writes the hand-off views of each level under ``build/``. The lane's LEF and Liberty are
-written by ``make LEVEL=hj_lane views``. The final netlists, GDS and SPEF come from the routing and
-final stages, which the README's table of results says have run or not.
+The flow writes the hand-off views of each level under ``build/``, and ``make signoff`` builds all
+of them. At each level, ``make LEVEL=NAME views`` writes the LEF and Liberty views, from the final
+database once it exists, and ``make LEVEL=NAME spef`` writes the SPEF files from the final database.
+The final netlists and GDS come from the routing and final stages, which the README's table of
+results says have run or not.
 
 .. list-table::
    :header-rows: 1
@@ -43,13 +45,23 @@ constraint file without a driving cell. Loading several corners in one session g
 the slow clock-to-output, which would hide hold misses at the level above. The SRAMs have a typical
 view only, so the timing of paths through them, and their power, are estimates.
 
-The timing model's setup and hold checks at the lane's inputs are single values, taken with an
-ideal edge at the pin, and the model writer gives the pins no slew limit. So the lane's Liberty
-views give each input a ``max_transition``: the cells' limit of 320 ps less what the lane's own
-wire from the pin adds to an edge of 320 ps at its loads (``build/hj_lane/views/*.input_limits.txt``
-lists them; the clock pin's is about 290 ps, the others 311 to 320 ps). A level above that keeps
-to them keeps the lane's cells within their limit. How much a slower edge than the model's would
-cost the lane's first path is seen only in flat timing.
+The top's Liberty views time the lanes by the lane's view of the same corner. Paths through a lane
+are therefore in the top's model, including those to the ports that a lane drives
+(``ring_out_data``, ``ring_out_frame`` and ``scan_out[31:0]``) and from the scan inputs that a lane
+reads (``scan_in[31:0]``). Without a lane view the top's views are not written.
+
+Each SPEF file is extracted from the final database in an OpenROAD session of its own, with the
+vias' resistance of the platform. ASAP7 has one set of extraction rules, so the slow and fast files
+hold the same parasitics.
+
+The timing model's setup and hold checks at the inputs are single values, taken with an ideal
+edge at the pin, and the model writer gives the pins no slew limit. So the Liberty views
+written from a final database give each input a ``max_transition``: the cells' limit of 320 ps
+less what the level's own wire from the pin adds to an edge of 320 ps at its loads
+(``views/*.input_limits.txt`` of each level lists them; the lane's clock pin's is about 290 ps, its
+others 311 to 320 ps). A level above that keeps to them keeps the cells below within their limit.
+How much a slower edge than the model's would cost the first path inside is seen only in flat
+timing.
 
 Clocks and resets
 -----------------

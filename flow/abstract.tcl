@@ -23,34 +23,32 @@ if {$view ne "lef"} {
   foreach macro $::env(MACRO_MASTERS) {
     read_liberty $lib_dir/$macro.lib
   }
+
+  # hardened blocks
+  # A top's paths through its blocks, and its ports that a block pin drives, are timed by the
+  # blocks' views at the same corner.
+  foreach block $::env(BLOCKS) {
+    read_liberty $::env(BLOCK_VIEWS)/${block}_$view.lib
+    if {![llength [get_lib_cells -quiet */$block]]} {
+      error "abstract: $::env(BLOCK_VIEWS)/${block}_$view.lib has no cell $block"
+    }
+  }
 }
 
 read_db $out/$::env(VIEW_SOURCE).odb
 
 # abstract
-# The lane's ports are single bits with bracketed names, which the writers escape. Unescaped, they
-# are the bits of the buses that the top's netlist connects.
-proc unescaped {file} {
-  set channel [open $file]
-  set text [string map {{\[} {[} {\]} {]}} [read $channel]]
-  close $channel
-  file delete $file
-  return $text
-}
-
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef.raw
-  set channel [open $views/$design.lef w]
-  puts -nonewline $channel [unescaped $views/$design.lef.raw]
-  close $channel
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
   exit
 }
 
 # constraints without the port drivers
 # write_timing_model would count the clock port's driving cell into every arc, so the view is
-# written from a copy of the functional constraints without set_driving_cell.
+# written from a copy of the functional constraints without set_driving_cell. Each view has its
+# own copy, so that the corners can be written at once.
 set source [open $::env(SDC_FUNC)]
-set copy [open $views/$design.views.sdc w]
+set copy [open $views/${design}_$view.views.sdc w]
 foreach line [split [read $source] "\n"] {
   if {![string match "set_driving_cell *" $line]} {
     puts $copy $line
@@ -66,10 +64,10 @@ close $copy
 if {$::env(VIEW_SOURCE) eq "final"} {
   set ::clock_tree_built 1
   read_spef $out/final.spef
-  read_sdc $views/$design.views.sdc
+  read_sdc $views/${design}_$view.views.sdc
   read_spef $out/final.spef
 } else {
-  read_sdc $views/$design.views.sdc
+  read_sdc $views/${design}_$view.views.sdc
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -82,8 +80,9 @@ write_timing_model -library_name ${design}_$view -cell_name $design $views/${des
 # limit, so the level above saw no limit on the edge that it brings to a lane input: in top-13 178
 # lane inputs took over 320 ps at SS, up to 3,332 ps on ring_rst_n, while its sign-off and repair
 # read none. Each input gets the cells' limit (the kit's default_max_transition, 320 ps) less what
-# the lane's own wire from the pin adds to that edge at its loads, measured here with that edge at
-# the pin once the model is written.
+# the block's own wire from the pin adds to that edge at its loads, measured here with that edge at
+# the pin once the model is written. A macro pin has a limit of its own, so an input that reaches
+# one without a cell between stops the view.
 set cell_slew_limit 320.0
 set input_limits [dict create]
 if {$::env(VIEW_SOURCE) eq "final"} {
@@ -95,6 +94,9 @@ if {$::env(VIEW_SOURCE) eq "final"} {
     foreach iterm [[$bterm getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        error "abstract: [get_name $port] reaches macro [[$iterm getInst] getName] without a cell between"
       }
       set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       set slew [get_property $load slew_max]
@@ -115,53 +117,34 @@ if {$::env(VIEW_SOURCE) eq "final"} {
   close $channel
 }
 
-# buses
-# The model lists each bit as a pin of its own and the supplies as inputs. Bits are gathered into
-# buses, so that the top's netlist links to them, and the supplies are left to the LEF.
-set widths [dict create]
-set buses [dict create]
+# supplies, bus types and input limits
+# The model lists the supplies as inputs, and they are left to the LEF. Its bus types give no
+# direction of numbering, so each is marked downto, as the ports are declared.
+set channel [open $views/${design}_$view.lib.raw]
+set model [read $channel]
+close $channel
+file delete $views/${design}_$view.lib.raw
+
 set kept {}
-set group ""
+set supply 0
 set pin_name ""
-foreach line [split [unescaped $views/${design}_$view.lib.raw] "\n"] {
-  regexp {^    pin\("([^"]+)"\) \{$} $line -> pin_name
+foreach line [split $model "\n"] {
+  if {[regexp {^    pin\("(VDD|VSS)"\) \{$} $line]} {
+    set supply 1
+  }
+  if {$supply} {
+    set supply [expr {$line ne "    \}"}]
+    continue
+  }
+  regexp {^\s*(?:pin|bus)\("([^"]+)"\) \{$} $line -> pin_name
   if {[regexp {^(\s*)direction : input;$} $line -> indent] && [dict exists $input_limits $pin_name]} {
     append line "\n${indent}max_transition : [dict get $input_limits $pin_name];"
   }
-  if {$group eq "" && [regexp {^    pin\("(\w+)\[(\d+)\]"\) \{$} $line -> group bit]} {
-    if {![dict exists $widths $group] || $bit >= [dict get $widths $group]} {
-      dict set widths $group [expr {$bit + 1}]
-    }
-  } elseif {$group eq "" && [regexp {^    pin\("(VDD|VSS)"\) \{$} $line]} {
-    set group supply
+  if {[regexp {^(\s*)bit_to : 0;$} $line -> indent]} {
+    append line "\n${indent}downto : true;"
   }
-  if {$group eq ""} {
-    lappend kept $line
-    continue
-  }
-  if {$group ne "supply"} {
-    dict lappend buses $group "  $line"
-  }
-  if {$line eq "    \}"} {
-    set group ""
-  }
+  lappend kept $line
 }
-
-set types {}
-set groups {}
-dict for {name width} $widths {
-  lappend types "  type (${name}_bus) {" "    base_type : array;" "    data_type : bit;" \
-    "    bit_width : $width;" "    bit_from : [expr {$width - 1}];" "    bit_to : 0;" "    downto : true;" "  }"
-  set members [dict get $buses $name]
-  regexp {direction : (\w+);} [join $members] -> direction
-  lappend groups "    bus($name) {" "      bus_type : ${name}_bus;" "      direction : $direction;" \
-    {*}$members "    }"
-}
-set cell_start [lsearch -glob $kept "  cell (*"]
-set cell_end [lsearch -exact -all $kept "  \}"]
-set cell_end [lindex $cell_end end]
-set kept [linsert $kept $cell_end {*}$groups]
-set kept [linsert $kept $cell_start {*}$types]
 set channel [open $views/${design}_$view.lib w]
 puts -nonewline $channel [join $kept "\n"]
 close $channel
