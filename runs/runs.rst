@@ -326,3 +326,13 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - 0 (router)
      - 11,571.4
      - top-19-make-signoff-empty-build.rst
+   * - lane-08
+     - ``hj_lane``
+     - GDS, views and SPEF by ``make`` from an empty ``build/``; SIGNOFF PASS (27)
+     - +22.2
+     - 0
+     - +23.5 at SS, +6.9 at FF
+     - 0
+     - 0 (router)
+     - 3,251.4
+     - lane-08-signoff-pass.rst
