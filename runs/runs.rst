@@ -336,3 +336,14 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - 0 (router)
      - 3,251.4
      - lane-08-signoff-pass.rst
+   * - top-20
+     - ``mariestad_hj``
+     - the frozen RTL (``2bfd5f3``) by ``make signoff`` from an empty ``build/``, on lane-08's views:
+       detailed route and the first ECO round's repair
+     - -45.1 (eco's repair)
+     - -0.17
+     - +5.6 at SS, +5.0 at FF (eco's repair)
+     - 0
+     - 0 (router, route stage)
+     - 10,883.7 (grt)
+     - top-20-hot-min-layout.rst

@@ -8,121 +8,97 @@ by whichever lane is free, while all other keys are hash-partitioned to one of e
 design has two levels: the join lane `hj_lane` (five 256x64 SRAMs) is hardened once and placed
 eight times around the shared top logic of `mariestad_hj`.
 
-![routed lane](runs/hj_lane_routed.png)
+![routed lane, lane-08](runs/hj_lane_routed.png)
 
-![routed top](runs/mariestad_hj_routed.png)
+![top, top-20 after detailed route](runs/top-20-route.png)
 
-Both levels read SIGNOFF PASS in their whole sign-off runs on their final databases (top-18), and
-the project's own flat timing across the lanes passes at SS and FF in both modes. One item stays
-open in `signoff/pending`: one uninterrupted `make signoff` from an empty `build/`. top-19 ran it in a
-fresh clone and ended the lane and the top up to its second ECO round in 4 h 48 min; the third
-round's repair left -39.3 ps at SS on a gate enable of the merge unit, and the rest, about six hours
-more, has not run from an empty `build/` (`runs/top-19-make-signoff-empty-build.rst`).
+The top's picture is top-20's layout of the frozen RTL, not yet signed off; `runs/top-18-final.png`
+shows top-18's signed-off layout of the RTL before it.
+
+## Where it stands
+
+- The RTL is frozen at commit `2bfd5f3` (the specification, section RTL freeze). At that commit the
+  sketch takes `HOT_MIN` when a sketch pass starts; before it, a value received during a pass was
+  applied only while the core was idle, which passes run back to back never gave.
+- The lane reads SIGNOFF PASS (lane-08: 27 checks, built by `make` from an empty `build/`; `runs/lane-08-signoff-pass.rst`).
+- The top on the frozen RTL is not signed off. Its layout (top-20) was built by `make signoff` from
+  an empty `build/` through detailed route (0 router violations) and the first ECO round's repair
+  (`runs/top-20-hot-min-layout.rst`); the stages after it, the top's views and SPEF, flat timing
+  and the top's sign-off run have not run on it.
+- top-18 read SIGNOFF PASS at the top on the RTL of commit `d7a6501`, before the `HOT_MIN` mend,
+  with the flow of commit `580e0cf`; its figures below are marked so, and hold for that layout
+  only (`runs/top-18-flat-layers.rst`).
+- `signoff/pending` lists what is open: one uninterrupted `make signoff` from an empty `build/`
+  (about eleven hours here, longer than a session in which a run is sure to go on), and the lane
+  pins whose top share is over the frozen lane budget.
 
 ## Targets and results
 
-Figures come from the runs named beside them (records in `runs/`), made from commits on this branch:
-lane-06 from a fresh clone at commit `c3bbc90`, and top-11 from a second fresh clone with the flow
-files of commit `4b29099`, on lane-06's build; top-13 continues top-11's and top-12's build with
-the ECO rounds eco3 (rerun with two corrections) and eco4 (`runs/top-13-eco-fixes.rst`); top-14
-ran the whole sign-off again on eco4's final database with lane views that limit the edge at each
-lane input (`runs/top-14-lane-input-edges.rst`); top-15 replaced the fifth ECO round by one that
-routes only the nets it changes, with every other net's wires held, and ran the whole sign-off on
-its final database (`runs/top-15-held-route-eco.rst`, flow of commit `85417f4`); top-16 added
-the router's own check and a repair by the router with every wire kept to that round, stopped the
-round after its fifth pass, and ran the whole sign-off on that final database
-(`runs/top-16-router-repair.rst`, flow of commit `78da366`); top-17 took the round up again at its
-sixth pass with one cell resized for flat timing, ran its second repair to the round's end, and
-ran the whole sign-off on that final database (`runs/top-17-second-repair.rst`, flow of commit
-`b01726c`); top-18 took the round up again at its eighth pass with three gate enable nets routed
-again on M4 to M7 for flat timing, ran the round to its end and the whole sign-off on that final
-database (`runs/top-18-flat-layers.rst`, flow of commit `580e0cf`), and gives the top's timing,
-routing, electrical and flat figures below. Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty. Figures that rest
-on the SRAM's typical-only view are estimates.
+Timing is at SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs, and 28 ps of setup uncertainty.
+Figures that rest on the SRAM's typical-only view are estimates. Each figure names the run that
+made it (records in `runs/`).
 
 | target | required | measured | run |
 |---|---|---|---|
 | core clock | 938 ps | 938 ps at both levels, no relaxed period | all |
-| probe throughput | at least 3.95 probes a cycle | 3.96 | bench `+test=workload` |
-| cold-probe latency | at most 15 cycles | 13 | bench `+test=latency` |
-| bench runs | all pass | 12 of 12 on RTL and on the lane's netlists (`gatesim`) | lane-06, top-10 |
-| coverage | 90% of lines and branches | lane 100% and 100%; top 99.6% and 98.9% | `signoff --only coverage` |
-| mutants | every survivor answered | lane 29 of 30 caught, top 27 of 30; the rest listed in `doc/mutants.rst` | `signoff --only mutants` |
-| size | about 185,000 cells | 187,252 at synthesis (top 43,844 + 8 x 17,926), `HOT_KEYS` = 8 | top-10, lane-06 (sign-off `synth_cells`) |
-| lane outline | 2:1 at 54% | 163.08 x 81.54 um (13,298 um2), 52.9% routed | lane-06 |
-| lane setup slack | 0 | +16.4 ps, routed and extracted | lane-06 |
-| lane hold slack | 0 at SS and FF | +23.9 ps SS, +6.2 ps FF | lane-06 |
-| lane DRC, LVS | clean | router 0 violations, sign-off drc and lvs pass | lane-06 |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (lock not applicable in the fresh clone), figures in `runs/signoff.csv` | lane-06 |
-| lane budgets | each path within 910 ps | version 2 (frozen, from top-09's flat run), built against it: worst 801 ps (`tup_row`), `scripts/check_budgets.py` on the routed lane | lane-06 |
-| top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes on the final layout: channels 11.88 um, 991 signal ports on their edges | top-11 |
-| top clock tree | lanes clocked by their insertion delay | routed: port registers within 42.8 ps of the mean at SS and 37.8 ps at FF against 46.9; `scripts/clock_report.tcl` passes | top-13 |
-| top setup slack | 0 | +11.5 ps at SS (sign-off); every setup, hold and output item of sign-off's slack check passes | top-18 |
-| top hold slack | 0 at SS and FF | +1.7 ps at FF, the worst corner (sign-off); +7.8 ps at SS in flat timing | top-18 |
-| top electrical | no slew or capacitance miss | every pin within its limit at SS, TT and FF in both modes, lane inputs held to the views' input limits (sign-off `electrical`, 13 of 13 items) | top-18 |
-| top routing, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; routing and drc pass, after the fifth ECO round's repair took the router to 0 violations | top-18 |
-| flat timing | every path and pin across the lanes | passes at SS and FF in `func` and `shift`: setup +0.5 ps at SS `func` (`in_tvalid` into the ingress skid buffer), hold +1.7 ps at FF `func`; `out_tready` to the merge unit's gate enables +5.7 ps and more (top-17: -10.4 ps, before their nets went from M3 to M5); test pin paths +2.4 ps; every pin within its slew and capacitance limit, every lane boundary passes (`scripts/flat_timing.sh`) | top-18 |
-| scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains (longest 1,303), shift simulation passes on the final netlists | lane-06, top-11 |
-| four-state | no unknown control output after reset | passes (797 core cycles, 74 ring cycles) | `scripts/four_state.sh` |
-| SLVT share | at most 35% per level | 0.2% lane, 2.4% top | lane-06, top-11 |
-| static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top passes: 10.3 mV (1.46%) VDD at `u_lane6`, 10.5 mV (1.49%) VSS at `u_lane7`, with M7 and M8 at 5.4 um (`signoff run --only ir` after the lane's run) | lane-06, top-11 |
+| probe throughput | at least 3.95 probes a cycle | 3.96 | bench `+test=workload`, RTL of `2bfd5f3` |
+| cold-probe latency | at most 15 cycles | 13 | bench `+test=latency`, RTL of `2bfd5f3` |
+| bench runs | all pass | 12 of 12 on the RTL; the lane's 12 on its synthesis and final netlists (`gatesim`, 24 of 24) | RTL of `2bfd5f3`; lane-08 |
+| coverage | 90% of lines and branches | lane 100% and 100% (lane-08); top 99.6% and 98.9% | `signoff --only coverage`, RTL of `2bfd5f3` |
+| mutants | every survivor answered | lane 29 of 30 caught, top 27 of 30; the rest listed in `doc/mutants.rst` | `signoff --only mutants`, RTL of `2bfd5f3` |
+| clock crossings | data whole across each handshake | the shadow and acknowledge rules proved on every crossing instance (`scripts/cdc_formal.sh`) | RTL of `2bfd5f3` |
+| size | about 185,000 cells | 187,134 at synthesis (top 43,766 + 8 x 17,921), `HOT_KEYS` = 8 | sign-off `size`, RTL of `2bfd5f3` |
+| lane outline | 2:1 at 54% | 163.08 x 81.54 um (13,298 um2), 52.9% routed | lane-08 |
+| lane setup slack | 0 | +22.2 ps, routed and extracted | lane-08 |
+| lane hold slack | 0 at SS and FF | +23.5 ps SS, +6.9 ps FF | lane-08 |
+| lane DRC, LVS | clean | router 0 violations, sign-off drc and lvs pass | lane-08 |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures in `runs/signoff.csv` | lane-08 |
+| lane budgets | version 2 frozen: 640 ps in and 510 ps out on the core pins, 469 ps on the test pins | lane's measured share on the routed lane: worst 187 ps in (`tup_row[14]`, sum with the budget 827 ps) and 243 ps out (`res_valid`, 753 ps), test pins 172 in and 236 out (`scripts/check_budgets.py`); the top's measured share is compared at every lane pin in the flat run, not yet run on a routed top of the frozen RTL; on top-20's placed netlists (estimate) the lanes' scan pins and lane 7's ring outputs are over (pending) | lane-08, top-20 |
+| top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes: channels 11.88 um, 991 signal ports on their edges | top-20 (placed); top-18 (final, RTL of `d7a6501`) |
+| top setup slack | 0 | top-18: +11.5 ps at SS (sign-off); top-20: -45.1 ps at SS after the first ECO round's repair (the flow's own timing) | top-18 (RTL of `d7a6501`); top-20 |
+| top hold slack | 0 at SS and FF | top-18: +1.7 ps at FF (sign-off); top-20: +5.6 ps SS and +5.0 ps FF after the first ECO round's repair | top-18 (RTL of `d7a6501`); top-20 |
+| top electrical | no slew or capacitance miss | every pin within its limit at SS, TT and FF in both modes | top-18 (RTL of `d7a6501`) |
+| top routing, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | top-18 (RTL of `d7a6501`) |
+| flat timing | every path and pin across the lanes | passes at SS and FF in `func` and `shift` (setup +0.5 ps at SS `func`, hold +1.7 ps at FF) | top-18 (RTL of `d7a6501`) |
+| scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains, its own 16 of 1,004 flops each (longest 1,303); shift simulation passed on top-11's final netlists, not yet run on top-20 | lane-08; top-20 (placed); top-11 (RTL of `d7a6501`) |
+| four-state | no unknown control output after reset | passes (849 ns of simulation) | `scripts/four_state.sh`, RTL of `2bfd5f3` |
+| SLVT share | at most 35% per level | 0.2% lane; top 2.1% at global route | lane-08; top-20 |
+| static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top 10.3 mV (1.46%) VDD, 10.5 mV (1.49%) VSS | lane-08; top-11 (RTL of `d7a6501`) |
 
-The RTL is frozen at commit `d7a6501` (the specification, section RTL freeze). The lane budget is
-frozen at its version 2 (the specification, section Lane budgets), and lane-06 is built against
-it. The top reads SIGNOFF PASS (top-18), and `signoff/pending` lists the item still open with
-its figures.
-top-11 was built by the stage targets in a fresh clone, on lane-06's build, and
-`scripts/signoff.sh` then ran both whole sign-off runs and the own checks: the lane reads SIGNOFF
-PASS; the top's slack and electrical checks are open, and its ir and levels checks ran before the
-lane's run had written its power and verdict, so they were run again with `--only` (record
-`runs/top-11-eco.rst`). The script now starts the top's run after the lane's. One uninterrupted
-`make signoff` from an empty `build/` has not run to its end. top-19 started one in a fresh clone
-at commit `c6d2a52`: the lane took 21 minutes (setup +22.2 ps; its clock tree stage does not repeat
-exactly, so it is not lane-06's layout), the top 28 minutes to global route, 66 of detailed route and 80 to 87
-minutes a round for eco and eco2 (after eco2: setup -63.5 ps at SS on the `scan_out[8]` port chain,
-which eco3 straightened, hold +10.0 ps at FF, 0 router violations). eco3's repair then left
--39.3 ps at SS on the enable of the merge unit's skid-control gate, where top-18's build read
--7.2 ps after eco3, so a top built from an empty `build/` is not yet shown to close. With eco3's
-route, eco4, eco5, the final stage and both sign-off runs still to go, the whole would take about eleven hours on this machine by
-the stage times of top-18's build. The
-lane's Liberty views give each input a transition limit (the integration notes, section Views);
-the top that sign-off read (top-18) was built up to eco4 on the views without them, and top-19 is
-the first build of the top on the limited views from its floorplan on. A fifth ECO round run as the earlier ones (top-14) left
-setup at -83.7 ps after its route; the fifth round now (`flow/eco_held.sh`, top-15) changes only
-the nets over a limit, routes them alone with every other net's wires held, and repeats on its own
-routes until a pass changes nothing. It closed every slew and capacitance miss with timing met, but
-its router did not hold the corner and end-of-line spacings to the wires it held, which sign-off's
-routing and drc checks find. A pass of the round that finds nothing to change now runs the router's
-own check, and on a finding beside a net routed with held wires the router repairs the whole
-database with every wire kept, under all its rules (top-16: 1,653 violations to 3 in about 100
-minutes); the next pass judges the repair. top-16 stopped the round after the pass that followed
-the repair, whose held-wire routes carried 24 of the 27 routing findings left; top-17 ran the
-second repair (803 violations to 0), the round ended by itself, and sign-off's routing and drc
-checks pass. The round also resizes the cells of a list kept for paths that only flat timing sees
-(`flow/eco5_flat_sizes.txt`), and routes the nets of a second list again on M4 to M7
-(`flow/eco5_flat_layers.txt`): top-18 moved the enables of the merge unit's gates from M3 to M5,
-one repair took the router from 562 violations to 0, and flat timing passes. The flat timing script now also holds every pin's slew and
-capacitance, the lanes' cells included, to its library's limit.
+## Flow
+
+`make` runs Yosys and OpenROAD scripts under `flow/`, one stage a database, with the settings of
+each level in `flow/hj_lane.mk` and `flow/mariestad_hj.mk`. The top is built on the lane's views and
+mended after detailed routing in five ECO rounds (`flow/eco_top.tcl` for the first four,
+`flow/eco_held.sh` for the fifth); the Makefile gives each round's reason. The fifth round also
+reads two lists of cells to resize and nets to route on M4 to M7 for paths that only flat timing
+sees (`flow/eco5_flat_sizes.txt`, `flow/eco5_flat_layers.txt`). Their entries name instances of one
+layout, so they hold only entries read off flat timing of the layout being built; top-18's lists
+are kept in `flow/top-18/` and run with the flow of commit `580e0cf`.
 
 ## Documents
 
 - `doc/specification.rst`: the plan, with the floorplan, clocking, pipeline and sizes.
 - `doc/interface.rst`: ports, formats, passes, ring registers and resets, enough to verify from.
+- `doc/integration.rst`: what chip integration needs: views, clocks and resets, port timing.
 - `doc/design_review.rst`: the review cases and the test or run that covers each.
+- `doc/mutants.rst`: the mutants that survive sign-off's draws, with the reason for each.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Building
 
 The flow needs the installed tools: Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog,
-KLayout, Python 3, GNU make, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and the
-`signoff` command, which is the project's sign-off.
+KLayout, SymbiYosys (sby), Python 3, GNU make, the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off.
 
     make LEVEL=hj_lane final          # lane: synthesis to GDS, a database per stage
-    make LEVEL=hj_lane views          # the lane's LEF and Liberty views, one corner a session
-    make LEVEL=mariestad_hj final     # top, on the lane's views, to GDS (route, ECO, final)
-    make signoff                      # both levels, then both sign-off runs and the own checks
+    make LEVEL=hj_lane views spef     # the lane's LEF, Liberty and SPEF, one corner a session
+    make LEVEL=mariestad_hj final     # top, on the lane's views, to GDS (route, ECO rounds, final)
+    make LEVEL=mariestad_hj views spef  # the top's LEF, Liberty (timing the lanes by their views) and SPEF
+    make signoff                      # all of the above, then both sign-off runs and the own checks
 
-`build/` holds every result. Each stage restarts only when the content of its inputs changes.
+`build/` holds every result, and the integration notes (section Views) list the hand-off views.
+Each stage restarts only when the content of its inputs changes.
 
 ## Tests
 
@@ -131,6 +107,10 @@ The test command, which CI runs:
     bash scripts/ci.sh
 
 It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
-the lane's flow through placement, `signoff run --early` at both levels, and
-`scripts/check_floorplan.py` on the placed lane. The reference model writes the bench's expected
-data with `python3 model/make_cases.py`.
+the proof of the crossings' handshake rules (`scripts/cdc_formal.sh`), the lane's flow through
+placement, `signoff run --early` at both levels, and `scripts/check_floorplan.py` on the placed
+lane. The reference model writes the bench's expected data with `python3 model/make_cases.py`.
+`scripts/signoff.sh`, which `make signoff` ends with, runs both whole sign-off runs and the
+project's own checks on the final databases: floorplan, clocks, flat timing at SS and FF in both
+modes with the top's share at every lane pin held to the lane budget, the lane budgets, scan
+shift, four-state simulation and the crossings' proof.
