@@ -376,51 +376,30 @@ for their spread within the gate and for the next route. The skid gates' registe
 top-13's third round, so a gate with no register on a port path takes delay buffers while those
 paths keep the enables' 20 ps.
 
-The lane's views now give each lane input a transition limit (the integration notes, section Views).
-The views that the top was built on gave none, and the fourth round's final database brings 178 lane
-inputs an edge over 320 ps at SS, up to 3.3 ns on ``ring_rst_n``, which runs to all eight lanes,
-unseen by the top's repair and sign-off until then; flat timing, which times the lanes' cells behind
-those pins, reads them as slew misses. A first fifth round on the new views, run as the earlier
-rounds, repaired them, but its route of every signal net moved nets that it had not touched and
-left setup at -83.7 ps (runs/top-14-lane-input-edges.rst); the ECO also judges the nets that it
-makes without wire parasitics (EST-0027). The fifth round now changes only what is over a limit:
-the nets of the pins over their slew or capacitance limit (every other net ``dont_touch``), the
-lane inputs under 20 ps of hold and the registers under 0 ps, and on the paths under 5 ps of setup
-the round's own delay buffers and the cells' sizes. Those nets, and the nets whose low wires lie
-over a cell that moved, are routed alone, every other net's wires held as they were, and the next
-pass judges them on those routes; the round ends with the first pass that changes nothing
-(runs/top-15-held-route-eco.rst). From eco4's database it took four passes; the last read no pin over
-a slew or capacitance limit at SS or FF, and the final stage reads setup +4.6 ps at SS and hold
-+2.0 ps at FF. At sign-off every electrical and slack item of the top passes, but the routing and
-drc checks find corner and end-of-line spacing misses between the wires that the round routed and
-those that it held, which its router took as special wires. A pass that finds nothing to change
-therefore runs the router's own check over the die, and if a finding lies beside a net routed with
-held wires since the last repair, the router repairs the whole database with every wire kept as a
-regular wire, its passes given one at a time: one pass that keeps every wire and finds the
-violations, then passes that route again only around them (runs/top-16-router-repair.rst). On
-top-15's database that took the router's violations from 1,653 to 3; the pass after it routed 25
-nets with held wires again, and sign-off found 27 routing findings, 24 of them on those nets. A
-second repair, from that pass's database, took the router to 0 violations, the round ended by
-itself after eight passes, and sign-off's routing and drc items pass (runs/top-17-second-repair.rst).
+The lane's views give each lane input a transition limit (the integration notes, section Views),
+which the first four rounds do not hold: on top-18's layout the fourth round left 178 lane inputs
+over 320 ps at SS. A round that routes every signal net again moves nets it has not touched, so the
+fifth round (``flow/eco_held.sh``) changes only what is over a limit: the nets of the pins over
+their slew or capacitance limit (every other net ``dont_touch``), the lane inputs under 20 ps of
+hold and the registers under 0 ps, and on the paths under 5 ps of setup the round's own delay
+buffers and the cells' sizes. Those nets, and the nets whose low wires lie over a cell that moved,
+are routed alone with every other net's wires held, and the next pass judges them on those routes.
+The router keeps only plain spacing to held wires, so a pass that finds nothing to change runs the
+router's own check over the die, and on a finding beside a net routed with held wires the router
+repairs the whole database with every wire kept, under all its rules; the next pass judges the
+repair. The round ends with the first pass that changes nothing and finds nothing.
 
-Flat timing reads paths that the top's own timing cannot: the lanes' views take their setup checks
+Flat timing reads paths that the top's own timing cannot. The lanes' views take their setup checks
 as scalars at an ideal edge, so the delay that a slow edge on a long wire adds inside a lane is not
-in them. The fifth round therefore also resizes the cells in a list of its own
-(``flow/eco5_flat_sizes.txt``), each with the flat run and the what-if that call for it: on top-16's
-database ``wire36762``, which drives the wire to ``u_lane0``'s ``scan_in[2]``, went from BUFx2 to
-BUFx12f, and that path went from -36.4 to +2.3 ps at SS.
-
-The port budgets count from the mean clock arrival at the registers, which is 609.5 ps at SS over
-the top's registers and the lanes' clock pins and 625.0 ps over the flat netlist's registers, most
-of them the lanes' own. A port path into the top's own logic therefore has 15.5 ps less in flat
-timing than in the top's. On top-17's database ``out_tready`` missed the enables of the merge
-unit's result and skid gates by up to 10.4 ps there, while it held +5.1 ps in the top's own timing.
-The gates stand in one column along the east edge, about 100 um from the buffers that drive their
-enables, and those nets ran on M3; stronger drivers made the paths worse. The fifth round routes
-the nets of a second list (``flow/eco5_flat_layers.txt``) again on M4 to M7, their pins' gcells
-excepted: on M5, the wire to group 0's result gate went from 36.6 to 12.2 ps, and flat timing at
-SS reads +28.2 ps there and +0.5 ps at its worst path, from ``in_tvalid``
-(runs/top-18-flat-layers.rst).
+in them. The port budgets count from the mean clock arrival at the registers, which over the flat
+netlist's registers, most of them the lanes', comes about 15 ps later at SS than over the top's
+registers and the lanes' clock pins, so a port path into the top's own logic has that much less in
+flat timing. The fifth round therefore resizes the cells of one list (``flow/eco5_flat_sizes.txt``)
+and routes the nets of another again on M4 to M7, their pins' gcells excepted
+(``flow/eco5_flat_layers.txt``), each entry with the flat run that calls for it. The entries name
+instances of one layout, so the lists hold only those read off flat timing of the layout being
+built; top-18's lists, which moved the ``out_tready`` nets to the merge unit's gate enables from M3
+to M5, are in ``flow/top-18/`` (runs/top-18-flat-layers.rst).
 
 The south edge's ports are on M7, under the south row, whose lanes block M1 to M6. With signals
 on M2 to M6, as in the flow's routing stages, a port's net ran from its buffer in the band down a
