@@ -339,11 +339,11 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
    * - top-20
      - ``mariestad_hj``
      - the frozen RTL (``2bfd5f3``) by ``make signoff`` from an empty ``build/``, on lane-08's views:
-       detailed route and the first ECO round's repair
-     - -45.1 (eco's repair)
-     - -0.17
-     - +5.6 at SS, +5.0 at FF (eco's repair)
+       detailed route, the first ECO round and the second round's repair
+     - -50.1 (eco2's repair)
+     - -0.22
+     - +11.4 at SS, +10.0 at FF (eco2's repair)
      - 0
-     - 0 (router, route stage)
-     - 10,883.7 (grt)
+     - 0 (router, route and eco)
+     - 11,113.3 (eco)
      - top-20-hot-min-layout.rst

@@ -16,7 +16,7 @@ part of the time (``logs/runtimes.txt``)::
 
     synth 31 s, floorplan 21 s (again 28 s), pdn 222 s, scan 25 s, gplace 197 s, stitch 68 s,
     place 87 s, cts 530 s, grt 911 s, route 6049 s
-    eco: repair about 10 min, its detailed route running when this record was written
+    eco 6320 s (its detailed route about 95 min); eco2's repair about 8 min
 
 Checks on the placed database, with the sign-off configuration pointed at it
 (``signoff run --only crossings,structure,rtl``): structure 7 of 7, crossings 6 of 6, rtl 6 of 6
@@ -57,11 +57,22 @@ pass. ``scripts/check_floorplan.py`` on it passes: lanes north R0 and south MX, 
      - setup -45.1 ps (TNS -0.17 ns), hold +5.6 ps SS, +5.0 ps FF; 56 slew, capacitance or fanout
        misses left of 1,168; 2,826 hold buffers; 5,995 nets changed or new
      - setup -65.1 ps (TNS -0.41 ns), hold +3.1 ps SS, -17.3 ps FF
+   * - eco, after its detailed route
+     - 0 router violations; 66,313 cells, 11,113.3 um2 with taps, SLVT 2.2% of cells
+     - 3 router violations, 67,489 cells
+   * - eco2, at its start (extracted), SS and FF
+     - setup -56.4 ps (TNS -0.33 ns), hold +3.3 ps SS, -11.1 ps FF; 699 slew, capacitance or fanout
+       misses
+     - setup -64.0 ps (TNS -0.58 ns), hold -6.3 ps SS, -29.7 ps FF
+   * - eco2, repaired, SS and FF
+     - setup -50.1 ps (TNS -0.22 ns), hold +11.4 ps SS, +10.0 ps FF; 8 misses left; 7,935 nets
+       changed or new
+     - setup -63.5 ps (TNS -0.47 ns), hold +12.7 ps SS, +10.0 ps FF
 
 Where it stands
 ---------------
 
-The first ECO round's detailed route was running when the run had to be left; eco2 to eco5, the
+The second ECO round's detailed route was running when the run had to be left; eco3 to eco5, the
 final stage, the top's views and SPEF, flat timing with the lane budget comparison and the top's
 sign-off run have not run on the top of the frozen RTL. ``make signoff`` takes up again from the
 stamps in the build, where the build survives.
