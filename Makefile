@@ -50,8 +50,8 @@ ECO5_PASSES ?= 12
 ECO5_SLEW_MARGIN ?= 20
 # Cells that the round resizes for paths that only flat timing sees, each with its reason.
 ECO5_FLAT_SIZES ?= flow/eco5_flat_sizes.txt
-# Nets that the round routes again on the upper layers for paths that only flat timing sees, each
-# with its reason.
+# Nets that the round routes again on the upper layers for paths that flat timing misses and the
+# earlier rounds' repair leaves, each with its reason.
 ECO5_FLAT_LAYERS ?= flow/eco5_flat_layers.txt
 # Registers get hold buffers only under 0 ps, so that those which eco4 left at a small positive
 # slack keep their nets and routes (a first pass with 10 ps put 99 buffers there); lane inputs keep

@@ -178,7 +178,7 @@ if {$flat_sizes ne ""} {
   }
 }
 
-# Nets routed on the upper layers for paths that only flat timing sees (ECO_FLAT_LAYERS, lines of
+# Nets routed on the upper layers for paths that flat timing misses (ECO_FLAT_LAYERS, lines of
 # driver instance and layer range): a long wire on M3 has about twice the resistance of one on M5
 # and three times that of one on M7. A listed net whose wire has a shape longer than 5 um below its
 # range (or no wire) loses its wire here and is routed again, its global routes lifted to the range

@@ -71,8 +71,8 @@ made it (records in `runs/`).
 each level in `flow/hj_lane.mk` and `flow/mariestad_hj.mk`. The top is built on the lane's views and
 mended after detailed routing in five ECO rounds (`flow/eco_top.tcl` for the first four,
 `flow/eco_held.sh` for the fifth); the Makefile gives each round's reason. The fifth round also
-reads two lists of cells to resize and nets to route on M4 to M7 for paths that only flat timing
-sees (`flow/eco5_flat_sizes.txt`, `flow/eco5_flat_layers.txt`). Their entries name instances of one
+reads two lists of cells to resize and nets to route on M4 to M7 for paths that flat timing misses
+and the earlier rounds leave (`flow/eco5_flat_sizes.txt`, `flow/eco5_flat_layers.txt`). Their entries name instances of one
 layout, so they hold only entries read off flat timing of the layout being built; top-18's lists
 are kept in `flow/top-18/` and run with the flow of commit `580e0cf`.
 
