@@ -339,11 +339,12 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
    * - top-20
      - ``mariestad_hj``
      - the frozen RTL (``2bfd5f3``) by ``make signoff`` from an empty ``build/``, on lane-08's views:
-       detailed route, the first ECO round and the second round's repair
-     - -50.1 (eco2's repair)
-     - -0.22
-     - +11.4 at SS, +10.0 at FF (eco2's repair)
+       detailed route, three ECO rounds routed and the fourth round's repair; flat timing by hand on
+       eco2's and eco3's routed databases
+     - +3.1 (eco4's repair; flat on eco3's route: -51.5)
      - 0
-     - 0 (router, route and eco)
-     - 11,113.3 (eco)
+     - +11.1 at SS, +10.0 at FF (eco4's repair)
+     - 0
+     - 0 (router, route and eco to eco3)
+     - 11,479.1 (eco3)
      - top-20-hot-min-layout.rst

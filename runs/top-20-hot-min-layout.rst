@@ -68,11 +68,113 @@ pass. ``scripts/check_floorplan.py`` on it passes: lanes north R0 and south MX, 
      - setup -50.1 ps (TNS -0.22 ns), hold +11.4 ps SS, +10.0 ps FF; 8 misses left; 7,935 nets
        changed or new
      - setup -63.5 ps (TNS -0.47 ns), hold +12.7 ps SS, +10.0 ps FF
+   * - eco2, after its detailed route
+     - 0 router violations; 70,279 cells, 11,432.6 um2 with taps, SLVT 2.1%; stage 6,590 s
+     - 0 router violations, 71,876 cells
+   * - eco3, at its start (extracted), SS and FF
+     - setup -43.1 ps (TNS -0.06 ns) at ``u_merge.u_skid_control.u_gate.u_icg/ENA``, hold +11.8 ps
+       SS, -25.8 ps FF; 48 slew, capacitance or fanout misses
+     - setup -55.9 ps (TNS -0.73 ns), hold +12.1 ps SS, -33.0 ps FF
+   * - eco3, port chain step
+     - 2 chains straightened, 8 buffers moved
+     - 2 chains straightened
+   * - eco3, repaired, SS and FF
+     - setup -40.3 ps (TNS -0.04 ns) at the same enable, hold +11.8 ps SS, +10.0 ps FF; 47 misses
+       left; 955 nets changed or new
+     - setup -39.3 ps (TNS -0.17 ns) at the same enable, hold +12.1 ps SS, +10.0 ps FF
+   * - eco3, after its detailed route
+     - 0 router violations; 70,747 cells, 11,479.1 um2 with taps, SLVT 2.1%; stage 7,731 s (its
+       detailed route 1 h 55 min)
+     -
+   * - eco4, at its start (extracted), SS and FF
+     - setup -34.1 ps (TNS -0.04 ns), hold +11.1 ps SS, -7.6 ps FF; 76 misses
+     -
+   * - eco4, gate clocks delayed, SS and FF
+     - setup +0.4 ps, hold -17.4 ps SS, -30.8 ps FF; the skid control gate's clock three buffers
+       later (its registers 681 ps, 99 ps after the registers' mean of 582 ps), group 6's skid gate
+       two
+     -
+   * - eco4, repaired, SS and FF
+     - setup +3.1 ps (TNS 0), hold +11.1 ps SS, +10.0 ps FF; 35 misses left; 714 nets changed or
+       new
+     -
+
+Flat timing on the rounds' routed databases
+-------------------------------------------
+
+To read off the fifth round's lists on this layout, a netlist and a SPEF were written from eco2's
+and from eco3's routed database in a session of their own (the final stage's net renaming, then
+extraction), and ``scripts/flat_timing.sh`` ran on them with lane-08's final netlist and SPEF
+(1 thread, beside the layout run). These are not the final stage's files, and the rounds after
+them change the layout.
+
+- eco2, SS ``func``: FAIL, worst setup -59.4 ps, 17 endpoints under 0: ``out_tready`` to the skid
+  control gate's enable (-59.4 ps, top's own timing on the same wires -43.1 ps), to the result gates
+  of groups 0 to 3 (-13.0 to -3.7 ps) and the skid gates of groups 9 to 12 (-9.2 to -3.4 ps),
+  ``merge_valid`` (-19.8 ps) and ``skid_valid`` (-3.0 ps); ``scan_in[14]``, ``[28]`` and ``[2]``
+  into the lanes' scan inputs (-35.3 to -27.0 ps); three ``out_tdata`` registers (-6.4 to
+  -1.3 ps). 45 pins over the slew limit (up to 378.9 ps, most of them scan enable pins). Launch clocks read
+  600.5 ps of mean arrival against 584.2 ps in the top's own timing, so port paths read about
+  16 ps worse flat.
+- eco2, FF ``func``: FAIL, worst hold -26.5 ps into ``u_lane2`` and ``u_lane5`` input registers, 58
+  endpoints under 0; the top's own timing on the same wires reads -16.0 ps on the same path
+  (``u_lane2/tup_key[5]``); eco3's repair puts hold buffers at the lane inputs under its 20 ps lane
+  margin (FF hold after it: +10.0 ps in the top's own timing).
+- eco3, SS ``func``: FAIL, worst setup -51.5 ps (the skid control gate), 16 endpoints under 0:
+  the gates as above, group 6's skid gate (-22.6 ps) and those of groups 0 to 2 (-3.5 to
+  -1.6 ps), ``skid_valid`` (-10.4 ps), ``scan_in[2]`` into ``u_lane0`` (-26.0 ps); 31 pins over the
+  slew limit (up to 331.9 ps).
+
+The gate enables' nets are long runs on M2 and M3 from the drivers beside ``out_tready`` at
+x = 781 um: 137.8 um of M2 to the skid control gate at x = 643.6 um, 108.2 and 106.3 um of M3 down
+the gate column to y = 8.1 um, 70.5 um of M3 up it. Their four drivers are in the fifth round's
+layer list (``flow/eco5_flat_layers.txt``, commits ``5261c32`` and ``0b784eb``), checked by name
+on eco4's edited database. eco4 then delays the gates' clocks (above), which the eco3 flat run
+does not include. No size entry was added; the scan input paths wait for flat timing on the final
+database. A timing session by hand on eco2's database with eco3's extracted wires and the
+functional constraints, scan enable free as in the rounds, read -43.1 ps on the skid control
+gate's enable, the round's own figure.
+
+The lane budget comparison of the same runs (SS): 92 of 1,656 lane pins over on eco2, 93 on eco3.
+Worst top share per group on eco2, against the budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - budget
+     - worst top share
+   * - ``scan_in[2:0]``, ``scan_out[2:0]`` (clk)
+     - 469 ps
+     - 751.6 ps (``u_lane7``), 604.3 ps (``u_lane3``)
+   * - ``scan_in[3]``, ``scan_out[3]`` (ring_clk)
+     - 5,000 ps
+     - 5,444.1 ps (``u_lane4``), 5,122.5 ps (``u_lane3``)
+   * - ``u_lane7`` ``ring_out_data``, ``ring_out_frame``
+     - 5,000 ps
+     - 5,193.6 ps
+   * - ``u_lane7`` ``res_key``, ``res_build_row``, ``res_kind``
+     - 510 ps
+     - 570.1 ps (``res_key[9]``), 535.5 ps, 518.1 ps
+   * - other core outputs (``tup_credit``, ``res_valid``, ``res_probe_row``, other lanes)
+     - 510 ps
+     - 498.6 ps (``u_lane3/tup_credit``)
+   * - core inputs (``rst_n``, ``tup_*``, ``res_credit``)
+     - 640 ps
+     - 602.9 ps (``u_lane0/rst_n``)
+
+The test pins and lane 7's ring outputs face a top port with no register between, whose own budget
+equals the lane's. Lane 7's result outputs reach the merge's entry registers at x = 568 um, 435 um
+east of the lane's pins, through four repeaters. The top's own timing passes them, since it reads
+the lane's own share from the view. ``signoff/pending`` lists them (lane-budgets).
+
+The picture ``runs/top-20-eco3.png`` is ``flow/image.tcl`` on eco3's routed database.
 
 Where it stands
 ---------------
 
-The second ECO round's detailed route was running when the run had to be left; eco3 to eco5, the
-final stage, the top's views and SPEF, flat timing with the lane budget comparison and the top's
-sign-off run have not run on the top of the frozen RTL. ``make signoff`` takes up again from the
-stamps in the build, where the build survives.
+eco4's detailed route was running when this record was written (started about 01:45 by the
+machine's clock, with eco3's taking 1 h 55 min); eco5 with the layer list, the final stage, the
+top's views and SPEF, flat timing on the final database and the top's sign-off run have not run on
+the top of the frozen RTL. ``make signoff`` takes up again from the stamps in the build, where the
+build survives.

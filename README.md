@@ -10,7 +10,7 @@ eight times around the shared top logic of `mariestad_hj`.
 
 ![routed lane, lane-08](runs/hj_lane_routed.png)
 
-![top, top-20 after the first ECO round](runs/top-20-eco.png)
+![top, top-20 after the third ECO round](runs/top-20-eco3.png)
 
 The top's picture is top-20's layout of the frozen RTL, not yet signed off; `runs/top-18-final.png`
 shows top-18's signed-off layout of the RTL before it.
@@ -22,15 +22,18 @@ shows top-18's signed-off layout of the RTL before it.
 - The lane reads SIGNOFF PASS (lane-08: 27 checks, built by `make` from an empty `build/`;
   `runs/lane-08-signoff-pass.rst`).
 - The top on the frozen RTL is not signed off. Its layout (top-20) was built by `make signoff` from
-  an empty `build/` through detailed route and the first ECO round (0 router violations each) and
-  the second round's repair (`runs/top-20-hot-min-layout.rst`); the rounds after it, the final
-  stage, the top's views and SPEF, flat timing and the top's sign-off run have not run on it.
+  an empty `build/`, taken up from its stamps, through detailed route and three ECO rounds (0 router
+  violations each) and the fourth round's repair (`runs/top-20-hot-min-layout.rst`); the fifth
+  round, the final stage, the top's views and SPEF, flat timing on the final database and the top's
+  sign-off run have not run on it. Flat timing by hand on the third round's routed database fails
+  at SS (-51.5 ps, `out_tready` to the merge's gate enables), and the fifth round's layer list
+  takes those nets off M2 and M3.
 - top-18 read SIGNOFF PASS at the top on the RTL of commit `d7a6501`, before the `HOT_MIN` mend,
   with the flow of commit `580e0cf`; its figures below are marked so, and hold for that layout
   only (`runs/top-18-flat-layers.rst`).
 - `signoff/pending` lists what is open: the top's sign-off and one uninterrupted `make signoff`
-  from an empty `build/` (about eleven hours here, longer than the eight hours in which a run is
-  sure to go on), and the lane pins whose top share is over the frozen lane budget.
+  from an empty `build/` (about eleven hours or more here, longer than the eight hours in which a
+  run is sure to go on), and the 92 lane pins whose top share is over the frozen lane budget.
 
 ## Targets and results
 
@@ -53,16 +56,16 @@ made it (records in `runs/`).
 | lane hold slack | 0 at SS and FF | +23.5 ps SS, +6.9 ps FF | lane-08 |
 | lane DRC, LVS | clean | router 0 violations, sign-off drc and lvs pass | lane-08 |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures in `runs/signoff.csv` | lane-08 |
-| lane budgets | version 2 frozen: 640 ps in and 510 ps out on the core pins, 469 ps on the test pins | lane's measured share on the routed lane: worst 187 ps in (`tup_row[14]`, sum with the budget 827 ps) and 243 ps out (`res_valid`, 753 ps), test pins 172 in and 236 out (`scripts/check_budgets.py`); the top's measured share is compared at every lane pin in the flat run, not yet run on a routed top of the frozen RTL; on top-20's placed netlists (estimate) the lanes' scan pins and lane 7's ring outputs are over (pending) | lane-08, top-20 |
+| lane budgets | version 2 frozen: 640 ps in and 510 ps out on the core pins, 469 ps on the test pins | lane's measured share on the routed lane: worst 187 ps in (`tup_row[14]`, sum with the budget 827 ps) and 243 ps out (`res_valid`, 753 ps), test pins 172 in and 236 out (`scripts/check_budgets.py`); the top's measured share is compared at every lane pin in the flat run: on top-20's second ECO round (routed, extracted) 92 of 1,656 pins are over, the test pins (`scan_in[2:0]` up to 751.6 ps, `scan_out[2:0]` up to 604.3 ps against 469), lane 7's ring outputs (5,193.6 ps against 5,000) and lane 7's result outputs (`res_key[9]` 570.1 ps against 510); every other core pin within it (worst 602.9 ps in, 498.6 ps out) (pending) | lane-08, top-20 (eco2) |
 | top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes: channels 11.88 um, 991 signal ports on their edges | top-20 (placed); top-18 (final, RTL of `d7a6501`) |
-| top setup slack | 0 | top-18: +11.5 ps at SS (sign-off); top-20: -50.1 ps at SS after the second ECO round's repair (the flow's own timing) | top-18 (RTL of `d7a6501`); top-20 |
-| top hold slack | 0 at SS and FF | top-18: +1.7 ps at FF (sign-off); top-20: +11.4 ps SS and +10.0 ps FF after the second ECO round's repair | top-18 (RTL of `d7a6501`); top-20 |
+| top setup slack | 0 | top-18: +11.5 ps at SS (sign-off); top-20: +3.1 ps at SS after the fourth ECO round's repair (the flow's own timing), -51.5 ps in flat timing on the third round's route | top-18 (RTL of `d7a6501`); top-20 |
+| top hold slack | 0 at SS and FF | top-18: +1.7 ps at FF (sign-off); top-20: +11.1 ps SS and +10.0 ps FF after the fourth ECO round's repair (the flow's own timing) | top-18 (RTL of `d7a6501`); top-20 |
 | top electrical | no slew or capacitance miss | every pin within its limit at SS, TT and FF in both modes | top-18 (RTL of `d7a6501`) |
 | top routing, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | top-18 (RTL of `d7a6501`) |
 | flat timing | every path and pin across the lanes | passes at SS and FF in `func` and `shift` (setup +0.5 ps at SS `func`, hold +1.7 ps at FF) | top-18 (RTL of `d7a6501`) |
 | scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains, its own 16 of 1,004 flops each (longest 1,303); shift simulation passed on top-11's final netlists, not yet run on top-20 | lane-08; top-20 (placed); top-11 (RTL of `d7a6501`) |
 | four-state | no unknown control output after reset | passes (849 ns of simulation) | `scripts/four_state.sh`, RTL of `2bfd5f3` |
-| SLVT share | at most 35% per level | 0.2% lane; top 2.2% after the first ECO round | lane-08; top-20 |
+| SLVT share | at most 35% per level | 0.2% lane; top 2.1% after the third ECO round | lane-08; top-20 |
 | static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top 10.3 mV (1.46%) VDD, 10.5 mV (1.49%) VSS | lane-08; top-11 (RTL of `d7a6501`) |
 
 ## Flow
