@@ -166,7 +166,12 @@ Worst top share per group on eco2, against the budget:
 The test pins and lane 7's ring outputs face a top port with no register between, whose own budget
 equals the lane's. Lane 7's result outputs reach the merge's entry registers at x = 568 um, 435 um
 east of the lane's pins, through four repeaters. The top's own timing passes them, since it reads
-the lane's own share from the view. ``signoff/pending`` lists them (lane-budgets).
+the lane's own share from the view. ``signoff/pending`` lists them (lane-budgets). The chains of
+lane 7's 21 result outputs over the budget on either run run about 105 um a net, much of it on M2
+(on eco3, ``res_key[9]``'s second to fifth nets: 111 um on M4, then 104, 106 and 82 um on M2); their
+81 repeaters are in the fifth round's layer list (M4-M7), names read on eco4's edited database, so
+that the round brings those pins within the budget; the test pins and lane 7's ring outputs have no
+such remedy in the layout.
 
 The picture ``runs/top-20-eco3.png`` is ``flow/image.tcl`` on eco3's routed database.
 

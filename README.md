@@ -56,7 +56,7 @@ made it (records in `runs/`).
 | lane hold slack | 0 at SS and FF | +23.5 ps SS, +6.9 ps FF | lane-08 |
 | lane DRC, LVS | clean | router 0 violations, sign-off drc and lvs pass | lane-08 |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures in `runs/signoff.csv` | lane-08 |
-| lane budgets | version 2 frozen: 640 ps in and 510 ps out on the core pins, 469 ps on the test pins | lane's measured share on the routed lane: worst 187 ps in (`tup_row[14]`, sum with the budget 827 ps) and 243 ps out (`res_valid`, 753 ps), test pins 172 in and 236 out (`scripts/check_budgets.py`); the top's measured share is compared at every lane pin in the flat run: on top-20's second ECO round (routed, extracted) 92 of 1,656 pins are over, the test pins (`scan_in[2:0]` up to 751.6 ps, `scan_out[2:0]` up to 604.3 ps against 469), lane 7's ring outputs (5,193.6 ps against 5,000) and lane 7's result outputs (`res_key[9]` 570.1 ps against 510); every other core pin within it (worst 602.9 ps in, 498.6 ps out) (pending) | lane-08, top-20 (eco2) |
+| lane budgets | version 2 frozen: 640 ps in and 510 ps out on the core pins, 469 ps on the test pins | lane's measured share on the routed lane: worst 187 ps in (`tup_row[14]`, sum with the budget 827 ps) and 243 ps out (`res_valid`, 753 ps), test pins 172 in and 236 out (`scripts/check_budgets.py`); the top's measured share is compared at every lane pin in the flat run: on top-20's second ECO round (routed, extracted) 92 of 1,656 pins are over, the test pins (`scan_in[2:0]` up to 751.6 ps, `scan_out[2:0]` up to 604.3 ps against 469), lane 7's ring outputs (5,193.6 ps against 5,000) and lane 7's result outputs (`res_key[9]` 570.1 ps against 510, whose repeater nets the fifth ECO round's layer list moves off M2 and M3; not yet run); every other core pin within it (worst 602.9 ps in, 498.6 ps out) (pending) | lane-08, top-20 (eco2) |
 | top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes: channels 11.88 um, 991 signal ports on their edges | top-20 (placed); top-18 (final, RTL of `d7a6501`) |
 | top setup slack | 0 | top-18: +11.5 ps at SS (sign-off); top-20: +3.1 ps at SS after the fourth ECO round's repair (the flow's own timing), -51.5 ps in flat timing on the third round's route | top-18 (RTL of `d7a6501`); top-20 |
 | top hold slack | 0 at SS and FF | top-18: +1.7 ps at FF (sign-off); top-20: +11.1 ps SS and +10.0 ps FF after the fourth ECO round's repair (the flow's own timing) | top-18 (RTL of `d7a6501`); top-20 |
