@@ -171,7 +171,9 @@ lane 7's 21 result outputs over the budget on either run run about 105 um a net,
 (on eco3, ``res_key[9]``'s second to fifth nets: 111 um on M4, then 104, 106 and 82 um on M2); their
 81 repeaters are in the fifth round's layer list (M4-M7), names read on eco4's edited database, so
 that the round brings those pins within the budget; the test pins and lane 7's ring outputs have no
-such remedy in the layout.
+such remedy in the layout. The round's reading of the list (``flow/eco_edges.tcl``), run by hand
+on eco3's routed database with the wire removal left out, takes all 85 entries and finds 57 of
+their nets with a wire over 5 um below M4; on eco4's route it reads them again.
 
 The picture ``runs/top-20-eco3.png`` is ``flow/image.tcl`` on eco3's routed database.
 
