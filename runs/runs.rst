@@ -339,12 +339,12 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
    * - top-20
      - ``mariestad_hj``
      - the frozen RTL (``2bfd5f3``) by ``make signoff`` from an empty ``build/``, on lane-08's views:
-       detailed route, three ECO rounds routed and the fourth round's repair; flat timing by hand on
-       eco2's and eco3's routed databases
-     - +3.1 (eco4's repair; flat on eco3's route: -51.5)
+       detailed route and four ECO rounds routed, the fifth round's first pass; flat timing by hand
+       on eco2's and eco3's routed databases
+     - -5.3 (eco4's route, extracted; its repair +3.1; flat on eco3's route: -51.5)
+     - -0.01
+     - +11.9 at SS, +8.4 at FF (eco4's route, extracted)
      - 0
-     - +11.1 at SS, +10.0 at FF (eco4's repair)
-     - 0
-     - 0 (router, route and eco to eco3)
-     - 11,479.1 (eco3)
+     - 0 (router, route and eco to eco4)
+     - 11,513.6 (eco4)
      - top-20-hot-min-layout.rst

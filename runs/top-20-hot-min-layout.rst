@@ -98,6 +98,14 @@ pass. ``scripts/check_floorplan.py`` on it passes: lanes north R0 and south MX, 
      - setup +3.1 ps (TNS 0), hold +11.1 ps SS, +10.0 ps FF; 35 misses left; 714 nets changed or
        new
      -
+   * - eco4, after its detailed route
+     - 0 router violations; 71,112 cells, 11,513.6 um2 with taps, SLVT 2.1%; stage 7,338 s
+     -
+   * - eco5, pass 1, at its start (extracted), SS and FF
+     - setup -5.3 ps (TNS -0.01 ns), hold +11.9 ps SS, +8.4 ps FF; 111 pins over a slew or
+       capacitance limit; 57 nets of the layer list to route again; edited: setup +6.1 ps SS,
+       81 nets to route
+     -
 
 Flat timing on the rounds' routed databases
 -------------------------------------------
@@ -180,8 +188,7 @@ The picture ``runs/top-20-eco3.png`` is ``flow/image.tcl`` on eco3's routed data
 Where it stands
 ---------------
 
-eco4's detailed route was running when this record was written (started about 01:45 by the
-machine's clock, with eco3's taking 1 h 55 min); eco5 with the layer list, the final stage, the
-top's views and SPEF, flat timing on the final database and the top's sign-off run have not run on
-the top of the frozen RTL. ``make signoff`` takes up again from the stamps in the build, where the
-build survives.
+The fifth round's first pass was routing its 81 nets when this record was written; the round's
+later passes, the final stage, the top's views and SPEF, flat timing on the final database and the
+top's sign-off run have not run on the top of the frozen RTL. ``make signoff`` takes up again from
+the stamps in the build, where the build survives.

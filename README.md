@@ -22,9 +22,9 @@ shows top-18's signed-off layout of the RTL before it.
 - The lane reads SIGNOFF PASS (lane-08: 27 checks, built by `make` from an empty `build/`;
   `runs/lane-08-signoff-pass.rst`).
 - The top on the frozen RTL is not signed off. Its layout (top-20) was built by `make signoff` from
-  an empty `build/`, taken up from its stamps, through detailed route and three ECO rounds (0 router
-  violations each) and the fourth round's repair (`runs/top-20-hot-min-layout.rst`); the fifth
-  round, the final stage, the top's views and SPEF, flat timing on the final database and the top's
+  an empty `build/`, taken up from its stamps, through detailed route and four ECO rounds (0 router
+  violations each; setup -5.3 ps at SS on the fourth round's route) into the fifth round's first
+  pass (`runs/top-20-hot-min-layout.rst`); the fifth round's end, the final stage, the top's views and SPEF, flat timing on the final database and the top's
   sign-off run have not run on it. Flat timing by hand on the third round's routed database fails
   at SS (-51.5 ps, `out_tready` to the merge's gate enables), and the fifth round's layer list
   takes those nets off M2 and M3.
@@ -58,8 +58,8 @@ made it (records in `runs/`).
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures in `runs/signoff.csv` | lane-08 |
 | lane budgets | version 2 frozen: 640 ps in and 510 ps out on the core pins, 469 ps on the test pins | lane's measured share on the routed lane: worst 187 ps in (`tup_row[14]`, sum with the budget 827 ps) and 243 ps out (`res_valid`, 753 ps), test pins 172 in and 236 out (`scripts/check_budgets.py`); the top's measured share is compared at every lane pin in the flat run: on top-20's second ECO round (routed, extracted) 92 of 1,656 pins are over, the test pins (`scan_in[2:0]` up to 751.6 ps, `scan_out[2:0]` up to 604.3 ps against 469), lane 7's ring outputs (5,193.6 ps against 5,000) and lane 7's result outputs (`res_key[9]` 570.1 ps against 510, whose repeater nets the fifth ECO round's layer list moves off M2 and M3; not yet run); every other core pin within it (worst 602.9 ps in, 498.6 ps out) (pending) | lane-08, top-20 (eco2) |
 | top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes: channels 11.88 um, 991 signal ports on their edges | top-20 (placed); top-18 (final, RTL of `d7a6501`) |
-| top setup slack | 0 | top-18: +11.5 ps at SS (sign-off); top-20: +3.1 ps at SS after the fourth ECO round's repair (the flow's own timing), -51.5 ps in flat timing on the third round's route | top-18 (RTL of `d7a6501`); top-20 |
-| top hold slack | 0 at SS and FF | top-18: +1.7 ps at FF (sign-off); top-20: +11.1 ps SS and +10.0 ps FF after the fourth ECO round's repair (the flow's own timing) | top-18 (RTL of `d7a6501`); top-20 |
+| top setup slack | 0 | top-18: +11.5 ps at SS (sign-off); top-20: -5.3 ps at SS on the fourth ECO round's route (its repair +3.1 ps; the flow's own timing), -51.5 ps in flat timing on the third round's route | top-18 (RTL of `d7a6501`); top-20 |
+| top hold slack | 0 at SS and FF | top-18: +1.7 ps at FF (sign-off); top-20: +11.9 ps SS and +8.4 ps FF on the fourth ECO round's route (the flow's own timing) | top-18 (RTL of `d7a6501`); top-20 |
 | top electrical | no slew or capacitance miss | every pin within its limit at SS, TT and FF in both modes | top-18 (RTL of `d7a6501`) |
 | top routing, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | top-18 (RTL of `d7a6501`) |
 | flat timing | every path and pin across the lanes | passes at SS and FF in `func` and `shift` (setup +0.5 ps at SS `func`, hold +1.7 ps at FF) | top-18 (RTL of `d7a6501`) |
