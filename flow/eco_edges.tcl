@@ -216,6 +216,8 @@ proc longest_below {net low} {
 }
 set flat_layers [setting ECO_FLAT_LAYERS ""]
 set lifted [dict create]
+# each listed driver's layer range, also for a net of its that a later step of the pass changes
+set listed_ranges [dict create]
 if {$flat_layers ne ""} {
   set channel [open $flat_layers]
   set flat_lines [split [read $channel] \n]
@@ -247,6 +249,7 @@ if {$flat_layers ne ""} {
       error "eco_edges: $flat_layers: $name drives [llength $nets] nets"
     }
     set net [lindex $nets 0]
+    dict set listed_ranges $name [lindex $line 1]
     set longest [longest_below $net $low]
     if {$longest >= 0 && $longest <= 5000} {
       puts "$eco_pass: flat timing: [$net getName] (from $name) has no wire over 5 um below $low"
@@ -411,10 +414,16 @@ foreach path $paths {
       error "eco_edges: $name drives [llength $loads] loads"
     }
     set load [lindex $loads 0]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
     remove_delay $inst $load
     if {[get_property $load_pin slack_min] < $margin} {
-      # hold needs it: put it back
-      insert_delay $load $name
+      # Hold needs it: put it back where it stood, so that its nets keep their pins and wires.
+      # Put at its load's place instead, a buffer kept in top-20's fifth round overlapped the clock
+      # gate it fed, and the legalizer, which moves only new and resized cells, left it there.
+      set kept [insert_delay $load $name]
+      $kept setOrient $orient
+      $kept setLocation {*}$location
       puts [format "  %s: kept, hold %.1f ps without it" $name [get_property $load_pin slack_min]]
     } else {
       incr removed
@@ -533,6 +542,22 @@ foreach inst [$block getInsts] {
   if {![dict exists $placed_before $name] || [lrange [dict get $placed_before $name] 0 0] ne [list [[$inst getMaster] getName]]
       || [lindex [dict get $placed_before $name] 2] ne [$inst getLocation]} {
     lappend cells $name
+  }
+}
+# A listed driver's net that this pass changed (a delay buffer at its load, a repair) is routed
+# again, and on its range too: in top-20's fifth round, pass 2 put two delay buffers ahead of the
+# skid control gate's enable, and its driver's net, lifted in pass 1, went back to 125.5 um on M2
+# and M3 (setup -23.1 ps at SS at pass 3's start).
+dict for {driver range} $listed_ranges {
+  set inst [$block findInst $driver]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set name [[$iterm getNet] getName]
+      if {$name in $changed && ![dict exists $lifted $name]} {
+        dict set lifted $name $range
+        puts "$eco_pass: flat timing: $name (from $driver) changed in this pass, routed on $range"
+      }
+    }
   }
 }
 # the nets lifted to a layer range, which keep their pins
