@@ -399,8 +399,12 @@ and routes the nets of another again on M4 to M7, their pins' gcells excepted
 (``flow/eco5_flat_layers.txt``), each entry with the flat run that calls for it. The entries name
 instances of one layout, so the lists hold only those read off flat timing of the layout being
 built. top-18's lists, which moved the ``out_tready`` nets to the merge unit's gate enables from M3
-to M5, are in ``flow/top-18/`` (run record top-18); top-20's layer list names the same kind of
-nets of its own layout, there on M2 and M3, read off flat timing of its second and third rounds.
+to M5, are in ``flow/top-18/`` (run record top-18). top-20's lists name the same kind of nets of
+its own layout, there on M2 and M3, read off flat timing of its second and third rounds, the
+repeaters of lane 7's result outputs whose top share was over the lane's output budget, and the
+cells and nets that flat timing of the fifth round's own fourth pass still read short. A listed
+driver's net that a pass changes is routed on its range again, and a delay buffer that a pass
+keeps stays where it stood.
 
 The south edge's ports are on M7, under the south row, whose lanes block M1 to M6. With signals
 on M2 to M6, as in the flow's routing stages, a port's net ran from its buffer in the band down a

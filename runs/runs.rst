@@ -338,13 +338,13 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - lane-08-signoff-pass.rst
    * - top-20
      - ``mariestad_hj``
-     - the frozen RTL (``2bfd5f3``) by ``make signoff`` from an empty ``build/``, on lane-08's views:
-       detailed route and four ECO rounds routed, the fifth round's first pass; flat timing by hand
-       on eco2's and eco3's routed databases
-     - -5.3 (eco4's route, extracted; its repair +3.1; flat on eco3's route: -51.5)
-     - -0.01
-     - +11.9 at SS, +8.4 at FF (eco4's route, extracted)
+     - the frozen RTL (``2bfd5f3``) by ``make signoff`` in a fresh clone from an empty ``build/``,
+       on lane-08's views, over three sessions: five ECO rounds (the fifth taken up at passes 2
+       and 5 after ``ca3c211`` and ``fa9da27``), final database, views and SPEF; flat timing passes (budget comparison fails on 74 pins); lane SIGNOFF PASS; top sign-off running
+     - +6.1 (final, flow's own timing); flat +4.3
      - 0
-     - 0 (router, route and eco to eco4)
-     - 11,513.6 (eco4)
+     - +10.4 at SS, +5.6 at FF (final); flat +5.6 at FF
+     - 0
+     - 0 (router, every round and the fifth round's repair)
+     - 11,518.5
      - top-20-hot-min-layout.rst

@@ -7,16 +7,18 @@ on the lane's views. The top's synthesis ran at commit ``2bfd5f3``, its floorpla
 at ``7d7a092``. The run was
 stopped in global route and started again at ``7cbd6f1``, whose lane views declare each bus once.
 The floorplan stage ran again on those views and wrote the same database, so every stage up to the
-clock tree kept its database; global route and the stages after it ran at ``7cbd6f1``, with the
-fifth round's flat-timing lists empty. This record covers what the run reached before it had to be
-left.
+clock tree kept its database; global route and the first four ECO rounds ran with the flow of
+``7cbd6f1`` (the later commits up to ``75359d0`` change only the fifth round's files and
+comments), the fifth round with that of ``ca3c211`` and then ``fa9da27`` (below), and the final
+stage, the top's views and SPEF at ``fa9da27``. The run went on over three sessions, each taking it up from its stamps.
 
 Stage times on 8 threads, detailed route and ECO rounds on 14, with other runs beside it for
 part of the time (``logs/runtimes.txt``)::
 
     synth 31 s, floorplan 21 s (again 28 s), pdn 222 s, scan 25 s, gplace 197 s, stitch 68 s,
     place 87 s, cts 530 s, grt 911 s, route 6049 s
-    eco 6320 s (its detailed route about 95 min); eco2's repair about 8 min
+    eco 6320 s (its detailed route about 95 min), eco2 6590 s, eco3 7731 s, eco4 7338 s,
+    eco5 9170 s (from pass 5, see below), final 309 s
 
 Checks on the placed database, with the sign-off configuration pointed at it
 (``signoff run --only crossings,structure,rtl``): structure 7 of 7, crossings 6 of 6, rtl 6 of 6
@@ -185,10 +187,166 @@ their nets with a wire over 5 um below M4; on eco4's route it reads them again.
 
 The picture ``runs/top-20-eco3.png`` is ``flow/image.tcl`` on eco3's routed database.
 
+The fifth round
+---------------
+
+The round ran four times on eco4's database (``logs/eco5.log``; 14 threads for the routes). Its
+passes route only the nets that they change, with every other net's wires held:
+
+- The first run, from pass 1, ended with the session while its first pass routed.
+- The second, from pass 1 again with the same flow: pass 1 read 111 pins over a slew or
+  capacitance limit (FF), repaired five nets and released 57 nets of the layer list; each of those
+  routed within M4 to M7 but for pieces of a few um at its pins (``net15356``, out_tready's driver
+  to the skid control gate: M4 136.3 um, M6 1.9, M3 1.1, M2 0.1); 133 nets routed alone, 0 router
+  violations. Pass 2 read hold -7.5 ps at SS on the skid control gate's enable, whose net was now
+  faster, and put two delay buffers in front of the enable. That changed the lifted net, which
+  pass 2 then routed on M2 and M3 again (125.5 um below M4; setup -23.1 ps at SS at pass 3's
+  start). Pass 3 kept both buffers for hold but put them back at their loads' places, one of them
+  on the clock gate itself, and the legalizer, which moves only new and resized cells, left the
+  overlap: the stage stopped on DPL-0033. Commit ``ca3c211`` puts a kept buffer back where it stood
+  and routes a listed driver's net that a pass changes on the driver's range.
+- The third took the round up at pass 2 (``ECO_FIRST_PASS=2``). Pass 1 reads the same with the
+  mended script: none of its other 24 changed nets has a listed driver. Pass 2 put the same two
+  buffers in front of the enable and routed the enable's net on M4 this time (136.8 um, 0.5 um of
+  M3). Passes 3 and 4 each buffered the far end of one scan enable net (74 SE pins, up to 348.1 ps
+  at FF against 320 ps), and pass 5 found nothing over a limit: setup +5.6 ps SS, hold +11.1 ps SS
+  and +7.4 ps FF. Its check found 896 findings, 84 of them between a net of the round and another
+  (106 nets to route again). The repair was stopped by hand in its third try (the first two had
+  stopped on pins without access point, DRT-1231, whose nets were then released), to add the
+  flat-timing entries below, which would otherwise have needed a second repair.
+- The fourth took the round up at pass 5 (``ECO_FIRST_PASS=5``) with the entries of commit
+  ``fa9da27``. Pass 5 resized 22 cells and lifted two nets (``net29899`` and ``net29898``, 93.9 and
+  60.8 um below M4) and 14 changed nets of listed drivers: 81 nets routed alone, 0 router
+  violations; ``net29899`` then M4 59.0 um, M5 47.9, M6 41.4, M3 0.7, and ``net29898`` M4 56.7,
+  M5 55.8, M6 5.2, M3 0.2. Pass 6 found nothing to change (setup +5.6 ps SS, hold +11.1 ps SS and
+  +5.5 ps FF); its check found 925 findings, 113 of them between a net of the round and another
+  (127 nets). The repair (``logs/eco5_6_repair.log``) stopped on the same two pins without access
+  point and ran whole in its third try, with those two nets released (``net19766``,
+  ``net32864``): the first pass over the kept wires found 1,453 violations (26 min), and the five
+  repair steps left 93, 10, 7, 7 and 0. It changed the wires of 801 nets, 769 of which no pass of
+  the round had routed.
+- Pass 7 found nothing to change (setup +6.1 ps SS, hold +10.4 ps SS and +5.6 ps FF), and nothing
+  had been routed with held wires since the repair, so the round ended on ``eco5_6.odb``. The
+  stage took 9,170 s from pass 5.
+
+Flat timing on the fifth round's fourth pass
+--------------------------------------------
+
+The entries of ``fa9da27`` were read off flat timing on ``eco5_4.odb`` (the third run's fourth
+pass, routed): a netlist and SPEF written from it by hand, ``scripts/flat_timing.sh`` with
+lane-08's final files (1 thread).
+
+- SS ``func``: FAIL, three setup misses: ``scan_in[2]`` into ``u_lane0``'s scan input 2
+  (-26.8 ps; top's own timing +20.7 ps): repeaters ``wire29901`` and ``wire29900`` drive 148 and
+  118 um of M2 and M3 on the way; ``scan_in[21]`` into ``u_lane5`` (-3.3 ps; top's own +20.9 ps):
+  the hold buffer ``hold37159`` (BUFx2) takes 81.4 ps driving 10.7 fF; ``out_tready`` to
+  ``u_merge.skid_valid`` (-1.8 ps; top's own +14.8 ps, hold at FF +23.0 ps): ``hold37061``
+  (BUFx2, RVT) takes 31.8 ps. Hold +11.1 ps; no pin over its slew or capacitance limit. The lane
+  budget comparison: 83 of 1,656 pins over. Lane 7's result outputs fell from up to 570.1 ps to up
+  to 544.6 ps (``res_key[18]``) with their chains on M4 to M7; ten remain over 510 ps. Their chains'
+  first repeater (BUFx3) drives about 31 fF with a 143 ps edge, and the second then takes about
+  110 ps; the merge's entry registers behind them hold 256 ps or more at FF in the top's own
+  timing.
+- FF ``func``: hold +6.9 ps, no pin over a limit.
+
+The layer list takes the two scan_in[2] repeaters to M4-M7; the size list takes ``hold37159`` to
+BUFx4f, ``hold37061`` to SLVT and the first two repeaters of the ten lane 7 chains to BUFx6f.
+
+The final database
+------------------
+
+The final stage on ``eco5.odb`` (``logs/final.log``, 309 s)::
+
+    final: 71122 cells, utilization 67.1%, SLVT 2.1%, worst slack 6.1 ps, TNS 0.0 ps
+    final ss: setup 6.1 ps (TNS 0.0), hold 10.4 ps (TNS 0.0)
+    final ff: setup 137.8 ps (TNS 0.0), hold 5.6 ps (TNS 0.0)
+
+Cell area 11,518.5 um2 with taps (7,180 taps). The top's views on the final database, one corner a
+session, with the lanes' Liberty read: LEF 26 s, slow 113 s, typical 136 s, fast 127 s; SPEF slow
+64 s, fast 63 s. The picture ``runs/top-20-final.png`` is ``flow/image.tcl`` on it.
+
+Sign-off steps
+--------------
+
+``scripts/signoff.sh`` runs the lane's sign-off, then the top's, and the own checks beside them.
+Its steps ran here by hand, each with the same command and log under ``build/signoff``, so that
+the lane's run (whose database had not changed since lane-08) ran during the fifth round, and the
+top's with 10 cores as soon as the final stage ended:
+
+- Lane: ``signoff run -j 3 --record signoff/hj_lane.toml``: SIGNOFF PASS, 27 passed, 1,449 s;
+  its figures equal lane-08's (setup +22.2 ps, hold +6.9 ps, 26.149 mW).
+- ``lane-floorplan``, ``lane-clocks``, ``lane-scan`` (4 chains, longest 1,303 flops),
+  ``four-state`` and ``cdc-formal`` pass.
+- ``top-floorplan`` passes on the final database: channels 11.88 um, 991 signal ports (293 west,
+  579 east, 119 south), wires on M1 to M7, SLVT 2.1% of 71,122 cells. ``top-clocks`` passes:
+  ``clk`` 15,051 registers at 499.7 to 643.0 ps (mean 547.8 ps), port-path registers within
+  44.5 ps of the mean (limit 46.9 ps); ``ring_clk`` 217 registers at 700.9 to 741.2 ps; lane clock
+  pins at 245.3 to 268.2 ps.
+- Flat timing (``scripts/flat_timing.sh``, 2 threads a run) on the final netlists and SPEF:
+
+  ===========  ===============================  ===========  =============================
+  run          setup                            hold         lane budgets
+  ===========  ===============================  ===========  =============================
+  SS ``func``  +4.3 ps, test pin paths +18.7    +10.4 ps     74 of 1,656 pins over: FAIL
+  SS ``shift`` +282.7 ps                        +23.3 ps     73 of 1,656 pins over: FAIL
+  FF ``func``  not judged at FF                 +5.6 ps      not compared at FF
+  FF ``shift`` not judged at FF                   +5.6 ps      not compared at FF
+  ===========  ===============================  ===========  =============================
+
+  No pin is over its slew or capacitance limit in any run. The timing part of every run passes;
+  the two SS runs fail on the lane budget comparison alone, which ``signoff/pending`` lists
+  (lane-budgets).
+
+The lane budget comparison at SS ``func``, worst top share per group against the budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - budget
+     - worst top share
+   * - ``scan_in[2:0]`` (clk), all lanes
+     - 469 ps
+     - 698.7 ps (``u_lane7``), every lane over
+   * - ``scan_out[2:0]`` (clk), all lanes
+     - 469 ps
+     - 604.2 ps (``u_lane3``), every lane over
+   * - ``scan_in[3]``, ``scan_out[3]`` (ring_clk), all lanes
+     - 5,000 ps
+     - 5,382.0 ps (``u_lane1``), 5,121.7 ps (``u_lane3``)
+   * - ``u_lane7`` ``ring_out_data``, ``ring_out_frame``
+     - 5,000 ps
+     - 5,190.8 ps, 5,158.2 ps
+   * - ``u_lane7`` ``res_build_row``, ``res_key``, ``res_kind``
+     - 510 ps
+     - 513.0 ps (``res_build_row[8]``, the one core pin over), 509.2 ps, 493.3 ps
+   * - other core outputs
+     - 510 ps
+     - 499.5 ps (``u_lane7/res_valid``), 499.1 ps (``u_lane3/tup_credit``)
+   * - core inputs
+     - 640 ps
+     - 605.1 ps (``u_lane0/rst_n``)
+
+The fifth round took lane 7's result outputs from up to 570.1 ps (eco2) to up to 513.0 ps. The
+ten pins that the size list named are within the budget now; ``res_build_row[8]``, whose chain
+was not in it and which read within the budget on eco5_4, reads 3.0 ps over after the repair
+routed 769 more nets. The test pins and lane 7's ring outputs face a top port with no register
+between, whose own budget equals the lane's.
+
+- ``budgets`` (``scripts/check_budgets.py`` with the SS ``func`` shares): passes. The top's measured
+  share and the lane's own share sum to at most 851 ps on ``clk`` paths (``scan_in``, 697 + 154 ps)
+  and 780 ps on core pins (``rst_n``, 605 + 175 ps), against the period less the setup uncertainty,
+  910 ps.
+- ``top-scan`` on the final netlists: 48 chains (longest 1,303 flops), 23,876 output bits checked:
+  passes.
+- Top: ``signoff run -j 10 --record signoff/mariestad_hj.toml`` had passed its first 12 groups
+  (lock, size, structure, design, bench, equiv, coverage, crossings, gatesim, rtl, placement,
+  mutants, grid) and was running the rest when this was written.
+
 Where it stands
 ---------------
 
-The fifth round's first pass was routing its 81 nets when this record was written; the round's
-later passes, the final stage, the top's views and SPEF, flat timing on the final database and the
-top's sign-off run have not run on the top of the frozen RTL. ``make signoff`` takes up again from
-the stamps in the build, where the build survives.
+The top of the frozen RTL has its final database, views and SPEF, and every own check of
+``scripts/signoff.sh`` has run on it: flat timing passes at SS and FF in both modes, and the SS
+runs fail on the lane budget comparison alone (74 pins, ``signoff/pending``). Its whole sign-off
+run was running when this was written.

@@ -10,30 +10,33 @@ eight times around the shared top logic of `mariestad_hj`.
 
 ![routed lane, lane-08](runs/hj_lane_routed.png)
 
-![top, top-20 after the third ECO round](runs/top-20-eco3.png)
+![top, top-20 final](runs/top-20-final.png)
 
-The top's picture is top-20's layout of the frozen RTL, not yet signed off; `runs/top-18-final.png`
-shows top-18's signed-off layout of the RTL before it.
+The top's picture is top-20's final layout of the frozen RTL; `runs/top-18-final.png` shows
+top-18's layout of the RTL before it.
 
 ## Where it stands
 
 - The RTL is frozen at commit `2bfd5f3` (the specification, section RTL freeze), where the sketch
   takes `HOT_MIN` when a sketch pass starts and holds it through the pass and its freeze.
 - The lane reads SIGNOFF PASS (lane-08: 27 checks, built by `make` from an empty `build/`;
-  `runs/lane-08-signoff-pass.rst`).
-- The top on the frozen RTL is not signed off. Its layout (top-20) was built by `make signoff` from
-  an empty `build/`, taken up from its stamps, through detailed route and four ECO rounds (0 router
-  violations each; setup -5.3 ps at SS on the fourth round's route) into the fifth round's first
-  pass (`runs/top-20-hot-min-layout.rst`); the fifth round's end, the final stage, the top's views and SPEF, flat timing on the final database and the top's
-  sign-off run have not run on it. Flat timing by hand on the third round's routed database fails
-  at SS (-51.5 ps, `out_tready` to the merge's gate enables), and the fifth round's layer list
-  takes those nets off M2 and M3.
+  `runs/lane-08-signoff-pass.rst`; run again on the same database beside top-20: SIGNOFF PASS,
+  27 checks).
+- The top on the frozen RTL (top-20) is not yet signed off: its whole sign-off run was running
+  when this was written. It was built by `make signoff` in a fresh clone from an empty `build/`,
+  taken up from its stamps across sessions, with the fifth ECO round taken up at later passes
+  after two flow fixes and the flat-timing entries read off its own layout
+  (`runs/top-20-hot-min-layout.rst`). Flat timing passes at SS and FF in both modes
+  (setup +4.3 ps at SS `func`, hold +5.6 ps at FF), and the lane budget comparison in it fails on
+  74 of 1,656 lane pins (pending).
 - top-18 read SIGNOFF PASS at the top on the RTL of commit `d7a6501`, before the `HOT_MIN` mend,
   with the flow of commit `580e0cf`; its figures below are marked so, and hold for that layout
   only (`runs/top-18-flat-layers.rst`).
-- `signoff/pending` lists what is open: the top's sign-off and one uninterrupted `make signoff`
-  from an empty `build/` (about eleven hours or more here, longer than the eight hours in which a
-  run is sure to go on), and the 92 lane pins whose top share is over the frozen lane budget.
+- `signoff/pending` lists what is open: one uninterrupted `make signoff` from an empty `build/`
+  (about thirteen hours here, longer than the eight hours in which a run is sure to go on), and
+  the 74 lane pins whose top share is over the frozen lane budget: the test pins and lane 7's ring
+  outputs, which face a top port whose own budget equals the lane's, and lane 7's
+  `res_build_row[8]` (513.0 ps against 510).
 
 ## Targets and results
 
@@ -56,16 +59,16 @@ made it (records in `runs/`).
 | lane hold slack | 0 at SS and FF | +23.5 ps SS, +6.9 ps FF | lane-08 |
 | lane DRC, LVS | clean | router 0 violations, sign-off drc and lvs pass | lane-08 |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures in `runs/signoff.csv` | lane-08 |
-| lane budgets | version 2 frozen: 640 ps in and 510 ps out on the core pins, 469 ps on the test pins | lane's measured share on the routed lane: worst 187 ps in (`tup_row[14]`, sum with the budget 827 ps) and 243 ps out (`res_valid`, 753 ps), test pins 172 in and 236 out (`scripts/check_budgets.py`); the top's measured share is compared at every lane pin in the flat run: on top-20's second ECO round (routed, extracted) 92 of 1,656 pins are over, the test pins (`scan_in[2:0]` up to 751.6 ps, `scan_out[2:0]` up to 604.3 ps against 469), lane 7's ring outputs (5,193.6 ps against 5,000) and lane 7's result outputs (`res_key[9]` 570.1 ps against 510, whose repeater nets the fifth ECO round's layer list moves off M2 and M3; not yet run); every other core pin within it (worst 602.9 ps in, 498.6 ps out) (pending) | lane-08, top-20 (eco2) |
-| top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes: channels 11.88 um, 991 signal ports on their edges | top-20 (placed); top-18 (final, RTL of `d7a6501`) |
-| top setup slack | 0 | top-18: +11.5 ps at SS (sign-off); top-20: -5.3 ps at SS on the fourth ECO round's route (its repair +3.1 ps; the flow's own timing), -51.5 ps in flat timing on the third round's route | top-18 (RTL of `d7a6501`); top-20 |
-| top hold slack | 0 at SS and FF | top-18: +1.7 ps at FF (sign-off); top-20: +11.9 ps SS and +8.4 ps FF on the fourth ECO round's route (the flow's own timing) | top-18 (RTL of `d7a6501`); top-20 |
-| top electrical | no slew or capacitance miss | every pin within its limit at SS, TT and FF in both modes | top-18 (RTL of `d7a6501`) |
-| top routing, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | top-18 (RTL of `d7a6501`) |
-| flat timing | every path and pin across the lanes | passes at SS and FF in `func` and `shift` (setup +0.5 ps at SS `func`, hold +1.7 ps at FF) | top-18 (RTL of `d7a6501`) |
-| scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains, its own 16 of 1,004 flops each (longest 1,303); shift simulation passed on top-11's final netlists, not yet run on top-20 | lane-08; top-20 (placed); top-11 (RTL of `d7a6501`) |
+| lane budgets | version 2 frozen: 640 ps in and 510 ps out on the core pins, 469 ps on the test pins | lane's measured share on the routed lane: worst 187 ps in (`tup_row[14]`, sum with the budget 827 ps) and 243 ps out (`res_valid`, 753 ps), test pins 172 in and 236 out (`scripts/check_budgets.py`); the top's measured share, compared at every lane pin in the flat run at SS, is over at 74 of 1,656 pins: the test pins (`scan_in[2:0]` up to 698.7 ps, `scan_out[2:0]` up to 604.2 ps against 469), lane 7's ring outputs (5,190.8 ps against 5,000) and lane 7's `res_build_row[8]` (513.0 ps against 510); every other core pin within it (worst 605.1 ps in, 509.2 ps out); the top's and the lane's shares sum to at most 851 of 910 ps (pending) | lane-08, top-20 |
+| top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes: channels 11.88 um, 991 signal ports on their edges | top-20 |
+| top setup slack | 0 | +6.1 ps at SS on the final database (the flow's own timing), +4.3 ps in flat timing; sign-off running | top-20 |
+| top hold slack | 0 at SS and FF | +10.4 ps SS, +5.6 ps FF on the final database (the flow's own timing), +5.6 ps FF in flat timing; sign-off running | top-20 |
+| top electrical | no slew or capacitance miss | no pin over a limit at SS or FF in the flow's own timing and in flat timing; sign-off running | top-20 |
+| top routing, sign-off | SIGNOFF PASS | running; top-18 (RTL of `d7a6501`) read SIGNOFF PASS, 29 passed | top-20 |
+| flat timing | every path and pin across the lanes | timing passes at SS and FF in `func` and `shift` (setup +4.3 ps at SS `func`, test pin paths +18.7 ps; hold +10.4 ps at SS, +5.6 ps at FF; no pin over a slew or capacitance limit); the SS runs fail on the lane budget comparison (above) | top-20 |
+| scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains, its own 16 of 1,004 flops each (longest 1,303); shift simulation passes on the final netlists at both levels | lane-08; top-20 |
 | four-state | no unknown control output after reset | passes (849 ns of simulation) | `scripts/four_state.sh`, RTL of `2bfd5f3` |
-| SLVT share | at most 35% per level | 0.2% lane; top 2.1% after the third ECO round | lane-08; top-20 |
+| SLVT share | at most 35% per level | 0.2% lane; top 2.1% | lane-08; top-20 |
 | static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top 10.3 mV (1.46%) VDD, 10.5 mV (1.49%) VSS | lane-08; top-11 (RTL of `d7a6501`) |
 
 ## Flow
