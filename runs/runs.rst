@@ -339,12 +339,14 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
    * - top-20
      - ``mariestad_hj``
      - the frozen RTL (``2bfd5f3``) by ``make signoff`` in a fresh clone from an empty ``build/``,
-       on lane-08's views, over three sessions: five ECO rounds (the fifth taken up at passes 2
-       and 5 after ``ca3c211`` and ``fa9da27``), final database, views and SPEF; flat timing passes (budget comparison fails on 74 pins); lane SIGNOFF PASS; top sign-off running
-     - +6.1 (final, flow's own timing); flat +4.3
+       on lane-08's views, taken up from its stamps several times: five ECO rounds (the fifth
+       taken up at passes 2 and 5 after ``ca3c211`` and ``fa9da27``), final database, views and
+       SPEF; SIGNOFF PASS (29) with the lane's SIGNOFF PASS (27); flat timing passes, its lane
+       budget comparison fails on 74 pins
+     - +6.1 (sign-off); flat +4.3
      - 0
-     - +10.4 at SS, +5.6 at FF (final); flat +5.6 at FF
+     - +5.6 at FF (sign-off); flat +5.6 at FF
      - 0
-     - 0 (router, every round and the fifth round's repair)
+     - 0 (router, every round and the fifth round's repair); sign-off routing and drc pass
      - 11,518.5
      - top-20-hot-min-layout.rst

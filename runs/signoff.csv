@@ -16,16 +16,16 @@ hj_lane,timed_endpoints,17470
 hj_lane,wire_length_um,127760
 mariestad_hj,bench_cold_latency_cycles,13
 mariestad_hj,bench_probes_per_cycle,3.96
-mariestad_hj,cell_area_um2,11340.8
+mariestad_hj,cell_area_um2,11309.2
 mariestad_hj,core_area_um2,175724
 mariestad_hj,die_area_um2,177909
 mariestad_hj,excepted_endpoints,316
 mariestad_hj,exceptions,11
-mariestad_hj,hold_slack_ns,0.001748
+mariestad_hj,hold_slack_ns,0.005559
 mariestad_hj,max_delays_ns,0.938
 mariestad_hj,period_ns,0.938
-mariestad_hj,power_mw,231.841
-mariestad_hj,setup_slack_ns,0.011481
-mariestad_hj,synth_cells,43844
-mariestad_hj,timed_endpoints,64034
-mariestad_hj,wire_length_um,878032
+mariestad_hj,power_mw,231.87
+mariestad_hj,setup_slack_ns,0.006107
+mariestad_hj,synth_cells,43766
+mariestad_hj,timed_endpoints,63946
+mariestad_hj,wire_length_um,870479

@@ -111,7 +111,7 @@ extraction, both corners in one session)::
     final ff: setup 106.2 ps (TNS 0.0), hold 2.3 ps (TNS 0.0)
 
 Hold is met at both corners of the flow's own report for the first time; setup is not. No
-sign-off run was made on eco2 or eco3: the session's time went to the three routes. Sign-off's
+sign-off run was made on eco2 or eco3: the time went to the three routes. Sign-off's
 figures in ``signoff/pending`` and the README stay top-11's until a whole run on eco3's final
 database.
 

@@ -10,7 +10,8 @@ The floorplan stage ran again on those views and wrote the same database, so eve
 clock tree kept its database; global route and the first four ECO rounds ran with the flow of
 ``7cbd6f1`` (the later commits up to ``75359d0`` change only the fifth round's files and
 comments), the fifth round with that of ``ca3c211`` and then ``fa9da27`` (below), and the final
-stage, the top's views and SPEF at ``fa9da27``. The run went on over three sessions, each taking it up from its stamps.
+stage, the top's views and SPEF at ``fa9da27``. The run was stopped several times and taken up
+again from its stamps each time.
 
 Stage times on 8 threads, detailed route and ECO rounds on 14, with other runs beside it for
 part of the time (``logs/runtimes.txt``)::
@@ -193,7 +194,7 @@ The fifth round
 The round ran four times on eco4's database (``logs/eco5.log``; 14 threads for the routes). Its
 passes route only the nets that they change, with every other net's wires held:
 
-- The first run, from pass 1, ended with the session while its first pass routed.
+- The first run, from pass 1, was stopped while its first pass routed.
 - The second, from pass 1 again with the same flow: pass 1 read 111 pins over a slew or
   capacitance limit (FF), repaired five nets and released 57 nets of the layer list; each of those
   routed within M4 to M7 but for pieces of a few um at its pins (``net15356``, out_tready's driver
@@ -339,14 +340,30 @@ between, whose own budget equals the lane's.
   910 ps.
 - ``top-scan`` on the final netlists: 48 chains (longest 1,303 flops), 23,876 output bits checked:
   passes.
-- Top: ``signoff run -j 10 --record signoff/mariestad_hj.toml`` had passed its first 12 groups
-  (lock, size, structure, design, bench, equiv, coverage, crossings, gatesim, rtl, placement,
-  mutants, grid) and was running the rest when this was written.
+- Top: ``signoff run -j 10 --record signoff/mariestad_hj.toml``: SIGNOFF PASS, 29 passed,
+  5,632 s (beside the flat runs and CI for part of the time)::
+
+    PASS  lvs          7 of 7 items passed, 2435 s
+    PASS  electrical   13 of 13 items passed, 2682 s
+    PASS  slack        30 of 30 items passed, 2686 s
+    PASS  drc          3 of 3 items passed, 4469 s
+    PASS  ir           2 of 2 items passed, 4923 s
+    PASS  routing      5 of 5 items passed, 5632 s
+    figures: ... power_mw=231.87 period_ns=0.938 setup_slack_ns=0.006107 hold_slack_ns=0.005559 ...
+    SIGNOFF PASS mariestad_hj: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+  Static drop 10.2 mV (1.46%) on VDD and 10.4 mV (1.49%) on VSS. Its figures are in
+  ``runs/signoff.csv``.
+
+Of the 14 steps of ``scripts/signoff.sh``, 12 pass: both whole sign-off runs and every own check
+but the two flat runs at SS, which fail on the lane budget comparison alone.
 
 Where it stands
 ---------------
 
-The top of the frozen RTL has its final database, views and SPEF, and every own check of
-``scripts/signoff.sh`` has run on it: flat timing passes at SS and FF in both modes, and the SS
-runs fail on the lane budget comparison alone (74 pins, ``signoff/pending``). Its whole sign-off
-run was running when this was written.
+The top of the frozen RTL reads SIGNOFF PASS on its final database, with the lane's SIGNOFF PASS
+beside it. Flat timing passes at SS and FF in both modes; the SS runs fail on the lane budget
+comparison alone (74 pins: the test pins and lane 7's ring outputs, which face a top port whose
+own budget equals the lane's, and lane 7's ``res_build_row[8]`` at 513.0 ps against 510), which
+``signoff/pending`` lists. One uninterrupted ``make signoff`` from an empty ``build/`` has not run
+to its end: this build was stopped several times and taken up from its stamps.

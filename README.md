@@ -22,16 +22,17 @@ top-18's layout of the RTL before it.
 - The lane reads SIGNOFF PASS (lane-08: 27 checks, built by `make` from an empty `build/`;
   `runs/lane-08-signoff-pass.rst`; run again on the same database beside top-20: SIGNOFF PASS,
   27 checks).
-- The top on the frozen RTL (top-20) is not yet signed off: its whole sign-off run was running
-  when this was written. It was built by `make signoff` in a fresh clone from an empty `build/`,
-  taken up from its stamps across sessions, with the fifth ECO round taken up at later passes
-  after two flow fixes and the flat-timing entries read off its own layout
-  (`runs/top-20-hot-min-layout.rst`). Flat timing passes at SS and FF in both modes
+- The top on the frozen RTL reads SIGNOFF PASS (top-20: 29 checks, setup +6.1 ps at SS, hold
+  +5.6 ps at FF, 231.87 mW). It was built by `make signoff` in a fresh clone from an empty `build/`,
+  taken up from its stamps several times, with the fifth ECO round taken up at later passes
+  after two flow fixes and the flat-timing entries read off its own layout, and the steps of
+  `scripts/signoff.sh` run by hand with the same commands (`runs/top-20-hot-min-layout.rst`).
+  Flat timing passes at SS and FF in both modes
   (setup +4.3 ps at SS `func`, hold +5.6 ps at FF), and the lane budget comparison in it fails on
   74 of 1,656 lane pins (pending).
 - top-18 read SIGNOFF PASS at the top on the RTL of commit `d7a6501`, before the `HOT_MIN` mend,
-  with the flow of commit `580e0cf`; its figures below are marked so, and hold for that layout
-  only (`runs/top-18-flat-layers.rst`).
+  with the flow of commit `580e0cf`; its figures are in its record
+  (`runs/top-18-flat-layers.rst`), and none below is top-18's.
 - `signoff/pending` lists what is open: one uninterrupted `make signoff` from an empty `build/`
   (about thirteen hours here, longer than the eight hours in which a run is sure to go on), and
   the 74 lane pins whose top share is over the frozen lane budget: the test pins and lane 7's ring
@@ -61,15 +62,15 @@ made it (records in `runs/`).
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, figures in `runs/signoff.csv` | lane-08 |
 | lane budgets | version 2 frozen: 640 ps in and 510 ps out on the core pins, 469 ps on the test pins | lane's measured share on the routed lane: worst 187 ps in (`tup_row[14]`, sum with the budget 827 ps) and 243 ps out (`res_valid`, 753 ps), test pins 172 in and 236 out (`scripts/check_budgets.py`); the top's measured share, compared at every lane pin in the flat run at SS, is over at 74 of 1,656 pins: the test pins (`scan_in[2:0]` up to 698.7 ps, `scan_out[2:0]` up to 604.2 ps against 469), lane 7's ring outputs (5,190.8 ps against 5,000) and lane 7's `res_build_row[8]` (513.0 ps against 510); every other core pin within it (worst 605.1 ps in, 509.2 ps out); the top's and the lane's shares sum to at most 851 of 910 ps (pending) | lane-08, top-20 |
 | top floorplan | lanes R0 north, MX south, channels at most 12 um | `scripts/check_floorplan.py` passes: channels 11.88 um, 991 signal ports on their edges | top-20 |
-| top setup slack | 0 | +6.1 ps at SS on the final database (the flow's own timing), +4.3 ps in flat timing; sign-off running | top-20 |
-| top hold slack | 0 at SS and FF | +10.4 ps SS, +5.6 ps FF on the final database (the flow's own timing), +5.6 ps FF in flat timing; sign-off running | top-20 |
-| top electrical | no slew or capacitance miss | no pin over a limit at SS or FF in the flow's own timing and in flat timing; sign-off running | top-20 |
-| top routing, sign-off | SIGNOFF PASS | running; top-18 (RTL of `d7a6501`) read SIGNOFF PASS, 29 passed | top-20 |
+| top setup slack | 0 | +6.1 ps at SS (sign-off; the flow's own timing on the final database the same), +4.3 ps in flat timing | top-20 |
+| top hold slack | 0 at SS and FF | +5.6 ps at FF (sign-off); +10.4 ps SS and +5.6 ps FF in the flow's own timing, +5.6 ps FF in flat timing | top-20 |
+| top electrical | no slew or capacitance miss | every pin within its limit (sign-off `electrical`, 13 of 13); none over in flat timing | top-20 |
+| top routing, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (routing 5 of 5, drc 3 of 3, lvs 7 of 7), figures in `runs/signoff.csv` | top-20 |
 | flat timing | every path and pin across the lanes | timing passes at SS and FF in `func` and `shift` (setup +4.3 ps at SS `func`, test pin paths +18.7 ps; hold +10.4 ps at SS, +5.6 ps at FF; no pin over a slew or capacitance limit); the SS runs fail on the lane budget comparison (above) | top-20 |
 | scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains, its own 16 of 1,004 flops each (longest 1,303); shift simulation passes on the final netlists at both levels | lane-08; top-20 |
 | four-state | no unknown control output after reset | passes (849 ns of simulation) | `scripts/four_state.sh`, RTL of `2bfd5f3` |
 | SLVT share | at most 35% per level | 0.2% lane; top 2.1% | lane-08; top-20 |
-| static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top 10.3 mV (1.46%) VDD, 10.5 mV (1.49%) VSS | lane-08; top-11 (RTL of `d7a6501`) |
+| static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top 10.2 mV (1.46%) VDD, 10.4 mV (1.49%) VSS, sign-off `ir` | lane-08; top-20 |
 
 ## Flow
 
