@@ -241,6 +241,14 @@ does a pin with no timed path, because its budget then holds for nothing that wa
 exception is a pin that the lane's SDC holds by case analysis (``scan_en``). The run writes each
 pin's share and prints the worst share of each pin group in each lane.
 
+On the top's final layout (run top-20, SS ``func``) the top's share is within the budget at every
+core pin but lane 7's ``res_build_row[8]``, 513.0 ps against 510; the worst others are 605.1 ps
+in (``rst_n``) and 509.2 ps out (``res_key``). The test pins read up to 698.7 ps in and 604.2 ps
+out against 469 ps, the ring-clock scan pins up to 5,382.0 ps in and 5,121.7 ps out, and lane 7's
+ring outputs 5,190.8 ps, against 5,000 ps. Those pins face a top port with no register between,
+whose own budget equals the lane's, so the top's buffers and wire come on top of it. The sum of
+the two measured shares is at most 851 ps. ``signoff/pending`` lists the 74 pins over the budget.
+
 ``scripts/check_budgets.py`` measures the lane's own share of each path on the routed lane, from
 the slack of the lane's worst path at the pin, and holds it together with the budget to the
 period less the setup uncertainty. Given the flat run's shares, it also holds the sum of the two
