@@ -17,6 +17,10 @@ top-18's layout of the RTL before it.
 
 ## Where it stands
 
+The design is not signed off: the flat runs at SS in `func` and `shift` fail the lane budget
+comparison (74 lane pins in `func`), and one uninterrupted `make signoff` from an empty `build/`
+has not run to its end; `signoff/pending` lists both.
+
 - The RTL is frozen at commit `2bfd5f3` (the specification, section RTL freeze), where the sketch
   takes `HOT_MIN` when a sketch pass starts and holds it through the pass and its freeze.
 - The lane reads SIGNOFF PASS (lane-08: 27 checks, built by `make` from an empty `build/`;
