@@ -48,7 +48,9 @@ ECO4_GATE_LATE ?= 38
 # database with every wire kept, under all its rules; the next pass judges the repair.
 ECO5_PASSES ?= 12
 ECO5_SLEW_MARGIN ?= 20
-# Cells that the round resizes for paths that only flat timing sees, each with its reason.
+# Cells that the round resizes for paths that only flat timing sees, each with its reason. The
+# lists name pins of the synthesized netlist, which every layout has; flow/eco_anchors.tcl resolves
+# them on the round's source into the repeaters of the layout being built.
 ECO5_FLAT_SIZES ?= flow/eco5_flat_sizes.txt
 # Nets that the round routes again on the upper layers for paths that flat timing misses and the
 # earlier rounds' repair leaves, each with its reason.
@@ -260,7 +262,7 @@ $(OUT)/eco4.odb: $(OUT)/eco4.stamp
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS) $(ECO_TCL))
 
 # The views are read by every stage; the fifth round is the one that acts on their input limits.
-ECO5_SCRIPTS = flow/eco_held.sh flow/eco_edges.tcl flow/eco_route.py $(ECO5_FLAT_SIZES) \
+ECO5_SCRIPTS = flow/eco_held.sh flow/eco_anchors.tcl flow/eco_edges.tcl flow/eco_route.py $(ECO5_FLAT_SIZES) \
                $(ECO5_FLAT_LAYERS)
 $(OUT)/eco5.stamp: $(OUT)/eco4.odb $(ECO5_SCRIPTS) $(COMMON_TCL) $(BLOCK_FILES) FORCE
 	$(stamp)
@@ -325,16 +327,19 @@ early: $(OUT)/placed.odb
 clean-level:
 	rm -rf $(OUT)
 
-# Sign-off of every level from the committed files: the lane to GDS and its views, the top to GDS
-# on them and its own views, then the whole sign-off run at both levels and the project's own
-# checks.
+# Sign-off of every level from the committed files: the lane to GDS and its views, the lane's
+# sign-off run and own checks, the top to GDS on the lane's views and its own views, then the
+# top's sign-off run and own checks. The lane's part records its counts, and the top's part counts
+# them with its own, so the lane is signed off whatever becomes of the top's build, and the target
+# fails if either part does.
 .PHONY: signoff
 signoff:
 	+$(SUBMAKE) LEVEL=hj_lane final
 	+$(SUBMAKE) LEVEL=hj_lane VIEW_SOURCE=final views spef
+	scripts/signoff.sh hj_lane || echo "hj_lane: sign-off failed (build/signoff/hj_lane.summary); the top goes on"
 	+$(SUBMAKE) LEVEL=mariestad_hj final
 	+$(SUBMAKE) LEVEL=mariestad_hj VIEW_SOURCE=final views spef
-	scripts/signoff.sh
+	scripts/signoff.sh mariestad_hj
 
 FORCE:
 

@@ -143,8 +143,9 @@ foreach inst [$block getInsts] {
 
 # flat timing
 # Cells resized for a path that only flat timing sees (ECO_FLAT_SIZES, lines of instance and
-# master): the lanes' views take their setup checks as scalars at an ideal edge, so the delay that a
-# slow edge adds inside a lane is not in the top's own timing. A listed instance that is missing, or
+# master, resolved on the round's source by flow/eco_anchors.tcl from flow/eco5_flat_sizes.txt):
+# the lanes' views take their setup checks as scalars at an ideal edge, so the delay that a slow
+# edge adds inside a lane is not in the top's own timing. A listed instance that is missing, or
 # a line that does not parse, stops the stage; a cell that already has its master is left alone.
 set flat_sizes [setting ECO_FLAT_SIZES ""]
 if {$flat_sizes ne ""} {
@@ -179,7 +180,8 @@ if {$flat_sizes ne ""} {
 }
 
 # Nets routed on the upper layers for paths that flat timing misses (ECO_FLAT_LAYERS, lines of
-# driver instance and layer range): a long wire on M3 has about twice the resistance of one on M5
+# driver instance and layer range, resolved on the round's source by flow/eco_anchors.tcl from
+# flow/eco5_flat_layers.txt): a long wire on M3 has about twice the resistance of one on M5
 # and three times that of one on M7. A listed net whose wire has a shape longer than 5 um below its
 # range (or no wire) loses its wire here and is routed again, its global routes lifted to the range
 # (flow/eco_route.py route); a net already in its range is left alone. A listed instance that is

@@ -2,7 +2,8 @@
 # The fifth ECO round of the top (eco5): passes of edits whose nets are routed with every other
 # net's wires held. Each pass (flow/eco_edges.tcl) extracts the database before it in a session of
 # its own, then changes only the nets over a limit and the pins under the hold margins (and routes
-# again the nets listed for a layer range that are not in it, ECO_FLAT_LAYERS); its changed
+# again the nets listed for a layer range that are not in it, ECO_FLAT_LAYERS, resolved first by
+# flow/eco_anchors.tcl); its changed
 # nets are routed alone (flow/eco_route.py route) and spliced into its database (flow/eco_route.py
 # splice). The next pass judges them on their routes. A pass that finds nothing to change runs the
 # router's own check on its source (flow/eco_route.py check); if a finding lies between a net
@@ -27,6 +28,21 @@ if [ "$first" -gt 1 ]; then
 fi
 export THREADS
 mkdir -p "$OUT/logs"
+# The lists for flat timing (ECO_FLAT_SIZES, ECO_FLAT_LAYERS) name pins of the synthesized netlist;
+# flow/eco_anchors.tcl resolves them into this layout's instances on the round's source, once, and
+# every pass reads the resolved lists. A round taken up at a later pass reads those of its start.
+resolved=$OUT/eco5_flat
+if [ "$first" -eq 1 ]; then
+  rm -f "${resolved}_sizes.txt" "${resolved}_layers.txt"
+  ECO_SOURCE=$source ECO_RESOLVED=$resolved \
+    "$openroad" -no_init -no_splash -exit -threads "$THREADS" flow/eco_anchors.tcl > "$OUT/logs/eco5_anchors.log" 2>&1 ||
+    { tail -n 30 "$OUT/logs/eco5_anchors.log"; exit 1; }
+  grep "^eco_anchors" "$OUT/logs/eco5_anchors.log"
+fi
+for file in "${resolved}_sizes.txt" "${resolved}_layers.txt"; do
+  [ -f "$file" ] || { echo "eco5: no resolved list $file"; exit 1; }
+done
+export ECO_FLAT_SIZES=${resolved}_sizes.txt ECO_FLAT_LAYERS=${resolved}_layers.txt
 # the .nets files of the round's routes so far (lists), and of its routes with held wires since
 # its last repair (held), whose findings the check acts on; the repair's router itself holds every
 # rule against every wire, and what the check finds after it, on nets that only it routed, is

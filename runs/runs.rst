@@ -350,3 +350,15 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - 0 (router, every round and the fifth round's repair); sign-off routing and drc pass
      - 11,518.5
      - top-20-hot-min-layout.rst
+   * - top-21
+     - ``mariestad_hj``
+     - a fresh clone of ``f5507b7`` from an empty ``build/``: lane to final, views and SPEF (lane
+       sign-off SIGNOFF PASS, 26), top to ``eco2``; the fifth round's lists resolved on its
+       ``route`` database and one edit session run on them; the fifth round itself not run
+     - -45.1 (``eco`` repaired, before its route)
+     -
+     - +5.6 at SS (``eco`` repaired)
+     - 0
+     -
+     -
+     - top-21-anchored-eco-lists.rst

@@ -3,8 +3,11 @@
 # project's own checks. Every step runs, and the script fails if any step fails.
 # The two sign-off runs take longest, so they run in the background while the own checks run.
 # Each records its figures in runs/signoff.csv.
-# usage: scripts/signoff.sh; JOBS sets the top's sign-off cores (8 unless given), LANE_JOBS the
-# lane's (2 unless given), THREADS each own check's (2 unless given).
+# usage: scripts/signoff.sh [hj_lane | mariestad_hj]; with no level, both in turn. The lane's part
+# writes its counts to build/signoff/hj_lane.summary, and the top's part counts them with its own,
+# so that make signoff signs off the lane before it builds the top. JOBS sets the top's sign-off
+# cores (8 unless given), LANE_JOBS the lane's (2 unless given), THREADS each own check's (2 unless
+# given).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -55,58 +58,85 @@ finish_whole() {
   [ "$status" -eq 0 ] && tail -n 1 "$OUT/$name.verdict" | grep -q '^SIGNOFF PASS'
 }
 
-for file in $LANE/final.odb $LANE/final.v $LANE/final.spef $TOP/final.odb $TOP/final.v $TOP/final.spef; do
-  if [ ! -f "$file" ]; then
-    echo "no file $file: build both levels first (make signoff)"
-    echo "0 passed, 1 failed"
-    exit 1
-  fi
-done
+LEVELS=${1:-hj_lane mariestad_hj}
+case "$LEVELS" in
+  hj_lane|mariestad_hj|"hj_lane mariestad_hj") ;;
+  *) echo "unknown level $LEVELS (hj_lane or mariestad_hj)"; echo "0 passed, 1 failed"; exit 1 ;;
+esac
 
-# sign-off runs, in the background
-declare -A pids
-# The top's power and drop analysis takes each lane's power from the lane's own run, so the
-# top's run starts once the lane's has ended (top-11, started together, read the lanes at 0 W).
-start_whole hj_lane signoff/hj_lane.toml "$LANE_JOBS"
-
-# floorplan, scan and layer targets
-step lane-floorplan python3 scripts/check_floorplan.py $LANE/final.odb --level hj_lane
-step top-floorplan python3 scripts/check_floorplan.py $TOP/final.odb --level mariestad_hj
-
-# clock skew and insertion delay
-step lane-clocks env CLOCK_DB=$LANE/final.odb $OPENROAD_RUN scripts/clock_report.tcl
-step top-clocks env CLOCK_DB=$TOP/final.odb $OPENROAD_RUN scripts/clock_report.tcl
-
-step lane-signoff finish_whole hj_lane
-start_whole mariestad_hj signoff/mariestad_hj.toml "$JOBS"
-
-# flat timing across the hierarchy on extracted wires
-for corner in ss ff; do
-  for mode in func shift; do
-    # At SS the run also holds the top's share at every lane pin to the lane's budget and writes
-    # the shares (scripts/budget_shares.tcl).
-    shares=""
-    if [ "$corner" = ss ]; then
-      shares=build/flatcheck/$corner-$mode/shares.csv
+need() {
+  for file in "$@"; do
+    if [ ! -f "$file" ]; then
+      echo "no file $file: build the level first (make signoff)"
+      echo "$passed passed, $((failed + 1)) failed"
+      exit 1
     fi
-    step flat-$corner-$mode env FLAT_WORK=build/flatcheck/$corner-$mode FLAT_SHARES=$shares scripts/flat_timing.sh $corner $mode
   done
-done
+}
 
-# lane budgets: the lane's measured share of each path, and its sum with the top's measured share
-step budgets python3 scripts/check_budgets.py constraints/hj_lane.func.sdc $LANE/final.odb \
-  --shares build/flatcheck/ss-func/shares.csv
+declare -A pids
 
-# scan chains and four-state simulation
-step lane-scan env NETLIST=$LANE/final.v scripts/scan_shift.sh hj_lane
-step top-scan env NETLIST=$TOP/final.v LANE_NETLIST=$LANE/final.v scripts/scan_shift.sh mariestad_hj
-step four-state scripts/four_state.sh
+if [[ " $LEVELS " == *" hj_lane "* ]]; then
+  need $LANE/final.odb $LANE/final.v $LANE/final.spef
+  rm -f "$OUT/hj_lane.summary"
+  # The top's power and drop analysis takes each lane's power from the lane's own run, so the
+  # top's run starts once the lane's has ended (top-11, started together, read the lanes at 0 W).
+  start_whole hj_lane signoff/hj_lane.toml "$LANE_JOBS"
+  step lane-floorplan python3 scripts/check_floorplan.py $LANE/final.odb --level hj_lane
+  step lane-clocks env CLOCK_DB=$LANE/final.odb $OPENROAD_RUN scripts/clock_report.tcl
+  step lane-scan env NETLIST=$LANE/final.v scripts/scan_shift.sh hj_lane
+  step lane-signoff finish_whole hj_lane
+  echo "$passed $failed ${failures[*]}" > "$OUT/hj_lane.summary"
+fi
 
-# handshake rules of the clock crossings, proved on the RTL
-step cdc-formal env OUT=$OUT/cdc_formal scripts/cdc_formal.sh
+if [[ " $LEVELS " == *" mariestad_hj "* ]]; then
+  need $LANE/final.odb $LANE/final.v $LANE/final.spef $TOP/final.odb $TOP/final.v $TOP/final.spef
+  if [ "$LEVELS" = mariestad_hj ]; then
+    # the lane's part, run before the top was built
+    if [ -f "$OUT/hj_lane.summary" ]; then
+      read -r lane_passed lane_failed lane_failures < "$OUT/hj_lane.summary"
+      echo "== hj_lane: $lane_passed passed, $lane_failed failed ($OUT/hj_lane.summary)"
+      passed=$((passed + lane_passed))
+      failed=$((failed + lane_failed))
+      failures+=($lane_failures)
+    else
+      echo "== hj_lane: no $OUT/hj_lane.summary; the lane's part has not run (scripts/signoff.sh hj_lane)"
+      failed=$((failed + 1))
+      failures+=(hj_lane)
+    fi
+  fi
 
-# the sign-off runs' verdicts
-step top-signoff finish_whole mariestad_hj
+  step top-floorplan python3 scripts/check_floorplan.py $TOP/final.odb --level mariestad_hj
+  step top-clocks env CLOCK_DB=$TOP/final.odb $OPENROAD_RUN scripts/clock_report.tcl
+  start_whole mariestad_hj signoff/mariestad_hj.toml "$JOBS"
+
+  # flat timing across the hierarchy on extracted wires
+  for corner in ss ff; do
+    for mode in func shift; do
+      # At SS the run also holds the top's share at every lane pin to the lane's budget and writes
+      # the shares (scripts/budget_shares.tcl).
+      shares=""
+      if [ "$corner" = ss ]; then
+        shares=build/flatcheck/$corner-$mode/shares.csv
+      fi
+      step flat-$corner-$mode env FLAT_WORK=build/flatcheck/$corner-$mode FLAT_SHARES=$shares scripts/flat_timing.sh $corner $mode
+    done
+  done
+
+  # lane budgets: the lane's measured share of each path, and its sum with the top's measured share
+  step budgets python3 scripts/check_budgets.py constraints/hj_lane.func.sdc $LANE/final.odb \
+    --shares build/flatcheck/ss-func/shares.csv
+
+  # scan chains and four-state simulation
+  step top-scan env NETLIST=$TOP/final.v LANE_NETLIST=$LANE/final.v scripts/scan_shift.sh mariestad_hj
+  step four-state scripts/four_state.sh
+
+  # handshake rules of the clock crossings, proved on the RTL
+  step cdc-formal env OUT=$OUT/cdc_formal scripts/cdc_formal.sh
+
+  # the sign-off run's verdict
+  step top-signoff finish_whole mariestad_hj
+fi
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -37,6 +37,12 @@ has not run to its end; `signoff/pending` lists both.
 - top-18 read SIGNOFF PASS at the top on the RTL of commit `d7a6501`, before the `HOT_MIN` mend,
   with the flow of commit `580e0cf`; its figures are in its record
   (`runs/top-18-flat-layers.rst`), and none below is top-18's.
+- `make signoff` signs off the lane (`scripts/signoff.sh hj_lane`) before it builds the top, and
+  the top's part counts the lane's result with its own. The fifth ECO round's lists name pins of
+  the synthesized netlist and are resolved on the layout being built; the resolution has run on
+  the top's route database of a build from an empty `build/`, on whose lane the lane's part read
+  SIGNOFF PASS (26 checks), but the round has not run on such a build's `eco4`
+  (`runs/top-21-anchored-eco-lists.rst`).
 - `signoff/pending` lists what is open: one uninterrupted `make signoff` from an empty `build/`
   (about thirteen hours here, longer than the eight hours in which a run is sure to go on), and
   the 74 lane pins whose top share is over the frozen lane budget: the test pins and lane 7's ring
@@ -83,9 +89,14 @@ each level in `flow/hj_lane.mk` and `flow/mariestad_hj.mk`. The top is built on 
 mended after detailed routing in five ECO rounds (`flow/eco_top.tcl` for the first four,
 `flow/eco_held.sh` for the fifth); the Makefile gives each round's reason. The fifth round also
 reads two lists of cells to resize and nets to route on M4 to M7 for paths that flat timing misses
-and the earlier rounds leave (`flow/eco5_flat_sizes.txt`, `flow/eco5_flat_layers.txt`). Their entries name instances of one
-layout, so they hold only entries read off flat timing of the layout being built; top-18's lists
-are kept in `flow/top-18/` and run with the flow of commit `580e0cf`.
+and the earlier rounds leave (`flow/eco5_flat_sizes.txt`, `flow/eco5_flat_layers.txt`). Their
+entries name pins of the synthesized netlist (ports, lane pins, pins of synthesized cells) and the
+repeaters next to them, since the flow's own cell names differ from one layout to the next (the
+lane's clock tree stage does not repeat exactly); `flow/eco_anchors.tcl` resolves them into the
+instances of the layout being built at the start of the round. The entries were read off flat
+timing of top-20's layout; on another layout they act on the same pins' repeaters, and sign-off's
+flat timing judges the result. top-18's lists, which name instances of its own layout, are kept
+in `flow/top-18/` and run with the flow of commit `580e0cf`.
 
 ## Documents
 
@@ -106,7 +117,7 @@ KLayout, SymbiYosys (sby), Python 3, GNU make, the ASAP7 platform under
     make LEVEL=hj_lane views spef     # the lane's LEF, Liberty and SPEF, one corner a session
     make LEVEL=mariestad_hj final     # top, on the lane's views, to GDS (route, ECO rounds, final)
     make LEVEL=mariestad_hj views spef  # the top's LEF, Liberty (timing the lanes by their views) and SPEF
-    make signoff                      # all of the above, then both sign-off runs and the own checks
+    make signoff                      # all of the above, each level's sign-off run and own checks once it is built
 
 `build/` holds every result, and the integration notes (section Views) list the hand-off views.
 Each stage restarts only when the content of its inputs changes.
@@ -121,7 +132,7 @@ It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mu
 the proof of the crossings' handshake rules (`scripts/cdc_formal.sh`), the lane's flow through
 placement, `signoff run --early` at both levels, and `scripts/check_floorplan.py` on the placed
 lane. The reference model writes the bench's expected data with `python3 model/make_cases.py`.
-`scripts/signoff.sh`, which `make signoff` ends with, runs both whole sign-off runs and the
-project's own checks on the final databases: floorplan, clocks, flat timing at SS and FF in both
+`scripts/signoff.sh`, which `make signoff` runs for the lane once the lane is built and for the
+top at its end, runs both whole sign-off runs and the project's own checks on the final databases: floorplan, clocks, flat timing at SS and FF in both
 modes with the top's share at every lane pin held to the lane budget, the lane budgets, scan
 shift, four-state simulation and the crossings' proof.
