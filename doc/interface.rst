@@ -269,8 +269,8 @@ heavy keys of 200, 150 and 130 copies, the first gets a run of 200, the second a
 third stays cold.
 
 The freeze clears every table and replaces the hot set, even for an empty sketch pass, which
-leaves the hot set empty. The ``HOT_MIN`` in force when a sketch pass starts applies to the whole
-pass and its freeze. Section Register ring gives which value that is.
+leaves the hot set empty. The ``HOT_MIN`` in force when a sketch pass's first beat is taken applies to
+the whole pass and its freeze. Section Register ring gives which value that is.
 
 Build
 -----
@@ -444,8 +444,8 @@ Configuration (``HOT_MIN``) is held on the ring side and sent to the core by the
 handshake, after every write and after either reset ends. A pass whose first beat is taken after a
 ``HOT_MIN`` write's frame has returned, or more than ten ring cycles after a ring reset ends, uses
 the new value. An earlier one may use the value before it. The core applies each value as it
-arrives, and the sketch takes the value in force when a sketch pass starts and holds it through
-the pass and its freeze, so a write or a ring reset never changes a pass in progress.
+arrives, and the sketch takes the value in force when a sketch pass's first beat is taken and holds
+it through the pass and its freeze, so a write or a ring reset never changes a pass in progress.
 
 Resets
 ------

@@ -60,8 +60,8 @@ sketch ends full of keys seen once whose counts were inherited. Ranking by ``cou
 the heavy keys first: every key above 125 copies is kept, and its ``count - error`` is at least its
 copies after its last insertion.
 
-The sketch takes ``HOT_MIN`` from the core's copy when a sketch pass starts and holds it through the
-pass and its freeze. The core's copy takes each value from the ring side as it arrives, so a value
+The sketch takes ``HOT_MIN`` from the core's copy when a sketch pass's first beat is taken and holds
+it through the pass and its freeze. The core's copy takes each value from the ring side as it arrives, so a value
 that arrives during a pass applies from the next sketch pass. At the freeze an entry qualifies if
 ``count - error`` reaches that ``HOT_MIN``. The qualifying entries are ranked by ``count - error``
 and taken in that order, at most ``HOT_KEYS`` of them and only while the hot table has room. Each
@@ -291,8 +291,8 @@ sketch pass started right after a core reset would freeze with the core's reset 
 ``HOT_MIN`` while the ring still reads back the value that software wrote.
 
 A ring reset alone returns the ring-side registers to their reset values, and the ring side then
-sends ``HOT_MIN`` to the core again. The sketch reads it only when a sketch pass starts, so a ring
-reset never changes a pass in progress.
+sends ``HOT_MIN`` to the core again. The sketch reads it only when a sketch pass's first beat is
+taken, so a ring reset never changes a pass in progress.
 
 Both clock crossings use a request and acknowledge handshake with held data. The held data sits in a
 shadow register that no reset clears and that loads only while request and acknowledge are both

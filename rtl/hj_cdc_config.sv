@@ -2,8 +2,9 @@
 //
 // The ring side sends the hot-key threshold after every write and after either reset ends, by a
 // request and acknowledge handshake with the value held in a shadow register. The core side
-// applies each value it receives at once; the sketch takes the value in force when a sketch pass
-// starts and holds it through the pass and its freeze, so a pass never sees the threshold change.
+// applies each value it receives at once; the sketch takes the value in force when a sketch pass's
+// first beat is taken and holds it through the pass and its freeze, so a pass never sees the
+// threshold change.
 // The core holds core_loaded low from its reset until it has received a value.
 module hj_cdc_config
   import hj_pkg::*;

@@ -41,6 +41,7 @@ module hj_front
   logic                             dispatch_idle;
 
   logic                             sketch_start;
+  logic [COUNT_BITS-1:0]            sketch_hot_min;
   logic                             sketch_key_valid;
   logic [31:0]                      sketch_key;
   logic                             sketch_finish;
@@ -78,6 +79,7 @@ module hj_front
     .in_tvalid        (in_tvalid),
     .in_tready        (in_tready),
     .config_loaded    (config_loaded),
+    .hot_min          (hot_min),
     .beat_valid       (beat_valid),
     .beat_present     (beat_present),
     .beat_key         (beat_key),
@@ -87,6 +89,7 @@ module hj_front
     .beat_advance     (beat_advance),
     .downstream_idle  (dispatch_idle),
     .sketch_start     (sketch_start),
+    .sketch_hot_min   (sketch_hot_min),
     .sketch_key_valid (sketch_key_valid),
     .sketch_key       (sketch_key),
     .sketch_finish    (sketch_finish),
@@ -103,7 +106,7 @@ module hj_front
     .key_valid  (sketch_key_valid),
     .key        (sketch_key),
     .finish     (sketch_finish),
-    .hot_min    (hot_min),
+    .hot_min    (sketch_hot_min),
     .busy       (sketch_busy),
     .hot_valid  (hot_valid),
     .hot_key    (hot_key),

@@ -3,7 +3,10 @@
 // when the ingress register is held, so in_tready comes straight from a register. Build, probe and
 // empty passes go on to classify a beat at a time, and a sketch pass feeds the sketch one key a cycle.
 // The end of a sketch pass goes on to classify as an empty beat, and the next beat waits until the
-// dispatch has sent the new runs to the lanes.
+// dispatch has sent the new runs to the lanes. Each beat is captured with the hot-key threshold in
+// force when it is taken at the port, and the sketch receives the value that came with a sketch
+// pass's first beat at the pass's start, so a write or a ring reset after that beat never changes
+// the pass, however long the beat waits in the skid or ingress register.
 module hj_ingress
   import hj_pkg::*;
 (
@@ -18,6 +21,7 @@ module hj_ingress
   input  logic                 in_tvalid,
   output logic                 in_tready,
   input  logic                 config_loaded,
+  input  logic [COUNT_BITS-1:0] hot_min,
 
   // beats to classify
   output logic                 beat_valid,
@@ -31,6 +35,7 @@ module hj_ingress
 
   // keys to the sketch
   output logic                 sketch_start,
+  output logic [COUNT_BITS-1:0] sketch_hot_min,
   output logic                 sketch_key_valid,
   output logic [31:0]          sketch_key,
   output logic                 sketch_finish,
@@ -49,6 +54,7 @@ module hj_ingress
   logic [31:0]  main_keep;
   logic [1:0]   main_user;
   logic         main_last;
+  logic [COUNT_BITS-1:0] main_hot_min;
   logic         main_free;
   logic         main_pop;
 
@@ -57,6 +63,7 @@ module hj_ingress
   logic [31:0]  skid_keep;
   logic [1:0]   skid_user;
   logic         skid_last;
+  logic [COUNT_BITS-1:0] skid_hot_min;
   logic         skid_valid_next;
 
   logic         first_beat;
@@ -177,6 +184,13 @@ module hj_ingress
     sketch_key <= serial_key;
   end
 
+  // The start is raised only for a sketch pass's first beat, so the value goes out with it.
+  always_ff @(posedge clk) begin
+    if (serial_start) begin
+      sketch_hot_min <= main_hot_min;
+    end
+  end
+
   // Classify compares against the hot set when it loads, so no beat may reach it during a freeze.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,12 +243,14 @@ module hj_ingress
       skid_keep <= in_tkeep;
       skid_user <= in_tuser;
       skid_last <= in_tlast;
+      skid_hot_min <= hot_min;
     end
     if (main_free) begin
       main_data <= skid_valid ? skid_data : in_tdata;
       main_keep <= skid_valid ? skid_keep : in_tkeep;
       main_user <= skid_valid ? skid_user : in_tuser;
       main_last <= skid_valid ? skid_last : in_tlast;
+      main_hot_min <= skid_valid ? skid_hot_min : hot_min;
     end
   end
 

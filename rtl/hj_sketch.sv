@@ -37,8 +37,9 @@ module hj_sketch
   // The clear is registered from the reset as well as from start, so the reset reaches the wide
   // clear fan-out from a flop. It holds one cycle past the reset, when no key can arrive. A key
   // that meets a clear is dropped on arrival, so the update after a clear sees no hit. The
-  // threshold is taken when a pass starts and holds through the pass and its freeze, so a value
-  // that arrives during a pass applies from the next sketch pass.
+  // threshold comes with start from the ingress, which took it when the pass's first beat was
+  // taken, and holds through the pass and its freeze, so a value that arrives after that beat
+  // applies from the next sketch pass.
   logic                  clear;
   logic                  finish_q;
   logic                  arrival_valid;
