@@ -456,9 +456,10 @@ and checks each lane where it stands. Its runs are listed in the design review t
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``2bfd5f3``: ``rtl/`` has not changed since. The lane's files have not
-changed since commit ``d7a6501``; at ``2bfd5f3`` the top's sketch takes ``HOT_MIN`` when a sketch pass
-starts, and the core side of its crossing applies each value as it arrives. The skid clock gates'
-enables behind ``out_tready`` are mended in the layout, not the RTL: the gates' clocks are delayed
-in the ECO rounds. Any later RTL change needs a reason from a report, a review or a failing test,
-and is recorded with it.
+The RTL is frozen at commit ``059179c``: ``rtl/`` has not changed since. The lane's files have not
+changed since commit ``d7a6501``; at ``059179c`` the top's ingress takes ``HOT_MIN`` with each beat
+taken at the port and hands a sketch pass's first beat's value to the sketch, which holds it through
+the pass and its freeze, and the core side of its crossing applies each value as it arrives. The
+skid clock gates' enables behind ``out_tready`` are mended in the layout, not the RTL: the gates'
+clocks are delayed in the ECO rounds. Any later RTL change needs a reason from a report, a review or
+a failing test, and is recorded with it.

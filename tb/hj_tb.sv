@@ -11,6 +11,7 @@ module hj_tb;
   localparam int ANY_LANE = 8;
   localparam int HOT_KEY_LIMIT = hj_pkg::HOT_KEYS;
   localparam logic [31:0] SWEEP_BASE = 32'h5a3c_0000;
+  localparam logic [31:0] BACKLOG_BASE = 32'h3c96_0000;
 
   localparam logic [31:0] TOP_ID = 32'h4d484a01;
   localparam logic [31:0] LANE_ID = 32'h4d484c01;
@@ -51,6 +52,7 @@ module hj_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_PERIODIC = 2;
   localparam int READY_LONG_STALLS = 3;
+  localparam int READY_LOW = 4;
 
   // H3 rows, one per key bit
   localparam logic [10:0] HASH_ROWS [32] = '{
@@ -166,6 +168,10 @@ module hj_tb;
 
     // bucket sweep keys
     logic [31:0] sweep_keys [int];
+
+    // backlog keys and the rows that a build stored for them
+    logic [31:0] backlog_keys [int];
+    logic [31:0] backlog_rows [int];
 
     // matches at the port by cycle
     bit          history_on = 1'b0;
@@ -647,6 +653,88 @@ module hj_tb;
           check_serial = check_serial + 1;
         end
         add_beat(pass, beat == 0 ? first_gap : gap, 2'(kind), beat == beats - 1, '1, data);
+      end
+      return pass;
+    endfunction
+
+    // Backlog keys: one key in each of buckets 0 to 31 of lane 0, none of them a sweep or check
+    // key, so that probes of them all queue in lane 0.
+    function logic [31:0] backlog_key(input int bucket);
+      logic [31:0] key;
+      logic [10:0] hash;
+      if (backlog_keys.size() == 0) begin
+        for (int offset = 0; offset < 2048; offset++) begin
+          key = BACKLOG_BASE ^ 32'(offset);
+          hash = hash_key(key);
+          if (hash[2:0] == 3'd0 && hash[10:3] < 8'd32) begin
+            backlog_keys[int'(hash[10:3])] = key;
+          end
+        end
+      end
+      if (!backlog_keys.exists(bucket)) begin
+        fail($sformatf("no backlog key for bucket %0d of lane 0", bucket));
+        return BACKLOG_BASE;
+      end
+      return backlog_keys[bucket];
+    endfunction
+
+    // a build pass of backlog keys 0 to keys - 1, four a beat
+    function int add_backlog_build(input int keys);
+      int           pass;
+      int           results;
+      logic [255:0] data;
+      logic [31:0]  key;
+      logic [31:0]  row;
+      pass = add_pass("hot_min_backlog", check_passes, PASS_BUILD, 0);
+      check_passes = check_passes + 1;
+      backlog_rows.delete();
+      for (int beat = 0; beat < keys / 4; beat++) begin
+        data = '0;
+        for (int tuple = 0; tuple < 4; tuple++) begin
+          key = backlog_key(4 * beat + tuple);
+          row = 32'hb800_0000 + 32'(check_serial);
+          check_serial = check_serial + 1;
+          data[64 * tuple +: 64] = {row, key};
+          results = result_kind.size();
+          store_build(pass, key, row);
+          if (result_kind.size() == results) begin
+            backlog_rows[4 * beat + tuple] = row;
+          end
+        end
+        add_beat(pass, 0, PASS_BUILD, beat == keys / 4 - 1, '1, data);
+      end
+      return pass;
+    endfunction
+
+    // a probe pass of backlog keys 0 to probes - 1, four a beat, each with one cold match in lane 0
+    function int add_backlog_probe(input int probes);
+      int           pass;
+      logic [255:0] data;
+      logic [31:0]  keep;
+      logic [31:0]  key;
+      logic [31:0]  probe_row;
+      logic [10:0]  hash;
+      int           index;
+      pass = add_pass("hot_min_backlog", check_passes, PASS_PROBE, 0);
+      check_passes = check_passes + 1;
+      for (int beat = 0; beat < (probes + 3) / 4; beat++) begin
+        data = '0;
+        keep = '0;
+        for (int tuple = 0; tuple < 4; tuple++) begin
+          index = 4 * beat + tuple;
+          if (index < probes) begin
+            key = backlog_key(index);
+            hash = hash_key(key);
+            probe_row = 32'he800_0000 + 32'(check_serial);
+            check_serial = check_serial + 1;
+            data[64 * tuple +: 64] = {probe_row, key};
+            keep[8 * tuple +: 8] = 8'hff;
+            if (backlog_rows.exists(index)) begin
+              add_result(pass, KIND_COLD_MATCH, int'(hash[2:0]), key, backlog_rows[index], probe_row);
+            end
+          end
+        end
+        add_beat(pass, 0, PASS_PROBE, beat == (probes + 3) / 4 - 1, keep, data);
       end
       return pass;
     endfunction
@@ -1191,6 +1279,9 @@ module hj_tb;
         end
         READY_LONG_STALLS: begin
           return (cycle % 96) >= 48;
+        end
+        READY_LOW: begin
+          return 1'b0;
         end
         default: begin
           return 1'b1;
@@ -2336,9 +2427,9 @@ module hj_tb;
   // HOT_MIN changed inside a long pass, by a write or by a ring reset, then passes back to back up
   // to a check sketch pass. That pass starts hundreds of cycles after the new value is read back,
   // so it must freeze with it, and a check sketch pass that is itself the long pass must freeze
-  // with the value in force at its start (Interface of mariestad-hj, section Register ring). A
-  // build and a probe of the check keys follow each check sketch pass and show its hot set by their
-  // hot flags, and STATUS is read once every pass has ended.
+  // with the value in force when its first beat was taken (Interface of mariestad-hj, section
+  // Register ring). A build and a probe of the check keys follow each check sketch pass and show its
+  // hot set by their hot flags, and STATUS is read once every pass has ended.
   int hot_min_now = 2;
 
   task automatic hot_min_case(input string what, input int long_kind, input bit by_reset, input int value,
@@ -2404,6 +2495,100 @@ module hj_tb;
              what, new_value, margin, board.pass_local[sketch_pass], board.pass_hot_keys[sketch_pass]);
   endtask
 
+  // A probe pass whose results out_tready holds back, then a check sketch pass whose first beat is
+  // taken while the probe pass waits, either right behind it or behind an earlier check sketch pass
+  // whose freeze waits for lane 0. HOT_MIN goes from 31 to value, by a write or by a ring reset (value
+  // 2), after that first beat and before the pass's last beat. The pass must freeze with 31, the
+  // value in force when its first beat was taken, and the next one with the new value (Interface of
+  // mariestad-hj, sections Passes, Sketch and hot set and Register ring).
+  task automatic hot_min_backlog_case(input string what, input bit by_reset, input int value,
+                                      input bit behind_sketch, input int probes);
+    int          probe_pass;
+    int          earlier_pass;
+    int          sketch_pass;
+    int          held_beats;
+    int          start;
+    int          sent_cycle;
+    int          done_cycle;
+    logic [55:0] reply;
+
+    // HOT_MIN 31 read back, lane 0 loaded and idle, then out_tready low
+    wait_passes_done(40000);
+    ring_write(0, REG_HOT_MIN, 32'd31);
+    hot_min_now = 31;
+    void'(board.add_backlog_build(32));
+    wait_passes_done(20000);
+    board.ready_mode = READY_LOW;
+
+    // passes back to back
+    probe_pass = board.add_backlog_probe(probes);
+    earlier_pass = behind_sketch ? board.add_check_sketch(31, 0, 0) : probe_pass;
+    sketch_pass = board.add_check_sketch(31, 0, 0);
+    void'(board.add_check_build(0, 0, 0));
+    void'(board.add_check_probe(0));
+    start = int'(board.cycle);
+    while (board.pass_first_accept[sketch_pass] < 0) begin
+      @(posedge clk);
+      if (int'(board.cycle) - start > 5000) begin
+        board.fail($sformatf("%s: the sketch pass's first beat was not taken within 5000 cycles", what));
+        board.finish_run();
+      end
+    end
+
+    // the change, after the sketch pass's first beat
+    if (by_reset) begin
+      wait_ring_cycles(3);
+      ring_reset(RING_RESET_CYCLES);
+      sent_cycle = ring_reset_low_cycle;
+      done_cycle = ring_reset_high_cycle;
+      check_busy();
+    end else begin
+      check_busy();
+      start = ring_frames_started;
+      ring_push(board.make_frame(0, 1'b1, REG_HOT_MIN, value));
+      wait (ring_frames_started > start);
+      sent_cycle = int'(board.cycle);
+      ring_pop(reply);
+      board.check_reply(board.make_frame(0, 1'b1, REG_HOT_MIN, value), reply, 15, 1'b1, value, STATUS_DONE,
+                        $sformatf("%s: HOT_MIN write", what));
+      done_cycle = int'(board.cycle);
+    end
+    hot_min_now = value;
+    wait_ring_cycles(20);
+    held_beats = board.drive_index - board.pass_beat_start[sketch_pass];
+    board.ready_mode = READY_HIGH;
+    wait_passes_done(40000);
+
+    // The case is void unless the change came after the sketch pass's first beat, and the engine
+    // still held the pass at its first beats, behind the earlier pass, when out_tready rose.
+    $display("%s: sketch pass %0d first beat at cycle %0d, change from cycle %0d to %0d, %0d beats taken when out_tready rose, last beat at cycle %0d",
+             what, board.pass_local[sketch_pass], board.pass_first_accept[sketch_pass], sent_cycle, done_cycle,
+             held_beats, board.pass_last_accept[sketch_pass]);
+    if (board.pass_first_accept[sketch_pass] >= sent_cycle) begin
+      board.fail($sformatf("%s: the sketch pass's first beat was taken at cycle %0d, not before the change at cycle %0d",
+                           what, board.pass_first_accept[sketch_pass], sent_cycle));
+    end
+    if (board.pass_last_accept[sketch_pass] <= done_cycle) begin
+      board.fail($sformatf("%s: the sketch pass's last beat was taken at cycle %0d, before the change ended at cycle %0d",
+                           what, board.pass_last_accept[sketch_pass], done_cycle));
+    end
+    if (held_beats > 2) begin
+      board.fail($sformatf("%s: %0d beats of the sketch pass were taken before out_tready rose, so pass %0d did not hold it back",
+                           what, held_beats, board.pass_local[earlier_pass]));
+    end
+    check_top_counters();
+    $display("%s: sketch pass %0d expects %0d hot keys under HOT_MIN 31", what, board.pass_local[sketch_pass],
+             board.pass_hot_keys[sketch_pass]);
+
+    // the next sketch pass under the new value
+    ring_expect(0, REG_HOT_MIN, value);
+    void'(board.add_check_sketch(value, 0, 0));
+    void'(board.add_check_build(0, 0, 0));
+    void'(board.add_check_probe(0));
+    wait_passes_done(20000);
+    check_top_counters();
+  endtask
+
   task automatic run_hot_min_passes();
     board.check_tables_cleared(0);
     hot_min_case("write in a build pass", PASS_BUILD, 1'b0, 31, 1'b0, 1'b0, 0);
@@ -2420,6 +2605,15 @@ module hj_tb;
     ring_write(0, REG_HOT_MIN, 32'd31);
     hot_min_now = 31;
     hot_min_case("ring reset in a sketch pass", PASS_SKETCH, 1'b1, 0, 1'b0, 1'b0, 0);
+
+    // HOT_MIN changed while a sketch pass's first beat waits behind a held probe pass. With 24 probes
+    // lane 0 can't take them all, so the sketch pass's first beat waits in the ingress. With 22 the
+    // earlier sketch pass starts, but lane 0 has no room left for its freeze, and the later pass's
+    // first two beats wait behind it. Both counts follow the lane's queue depths, and the case fails
+    // if a change of depth leaves the sketch pass unheld.
+    hot_min_backlog_case("write behind a held probe pass", 1'b0, 2, 1'b0, 24);
+    hot_min_backlog_case("ring reset behind a held probe pass", 1'b1, 2, 1'b0, 24);
+    hot_min_backlog_case("write behind a sketch pass's freeze", 1'b0, 5, 1'b1, 22);
   endtask
 
   // HOT_MIN 50 written, then a core reset while it crosses, then the case that needs it
