@@ -362,3 +362,14 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      -
      -
      - top-21-anchored-eco-lists.rst
+   * - top-22
+     - ``mariestad_hj``
+     - ``make signoff`` of the frozen RTL (``059179c``) in a fresh clone from an empty ``build/``,
+       by make alone: running; the lane built to its views and SPEF, its sign-off running
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-22-make-signoff.rst

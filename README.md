@@ -12,42 +12,39 @@ eight times around the shared top logic of `mariestad_hj`.
 
 ![top, top-20 final](runs/top-20-final.png)
 
-The top's picture is top-20's final layout of the frozen RTL; `runs/top-18-final.png` shows
-top-18's layout of the RTL before it.
+The top's picture is top-20's final layout, of the RTL of commit `2bfd5f3`, before the RTL freeze
+below; `runs/top-18-final.png` shows top-18's layout of the RTL before that.
 
 ## Where it stands
 
-The design is not signed off: the flat runs at SS in `func` and `shift` fail the lane budget
-comparison (74 lane pins in `func`), and one uninterrupted `make signoff` from an empty `build/`
-has not run to its end; `signoff/pending` lists both.
+The design is not signed off. The RTL changed at commit `059179c`, and no layout of it has been
+finished: `make signoff` in a fresh clone of the frozen RTL with an empty `build/`, run by make
+alone, is building it (top-22, `runs/top-22-make-signoff.rst`). Until it ends, every figure of the top's layout below
+is top-20's, a layout of the RTL before the change; the lane's RTL has not changed, and its layout
+figures are lane-08's. `signoff/pending` lists what is open.
 
-- The RTL is frozen at commit `2bfd5f3` (the specification, section RTL freeze), where the sketch
-  takes `HOT_MIN` when a sketch pass starts and holds it through the pass and its freeze.
+- The RTL is frozen at commit `059179c` (the specification, section RTL freeze), where the sketch
+  takes the `HOT_MIN` in force when a sketch pass's first beat is taken at the port and holds it
+  through the pass and its freeze. The lane's RTL has not changed since commit `d7a6501`.
+- On that RTL the benches pass (16 of 16 items at the top, with `config_reset`'s cases of a
+  `HOT_MIN` write and a ring reset after a held sketch pass's first beat), and the coverage,
+  mutant, four-state and crossing figures in the table are its own.
 - The lane reads SIGNOFF PASS (lane-08: 27 checks, built by `make` from an empty `build/`;
-  `runs/lane-08-signoff-pass.rst`; run again on the same database beside top-20: SIGNOFF PASS,
-  27 checks).
-- The top on the frozen RTL reads SIGNOFF PASS (top-20: 29 checks, setup +6.1 ps at SS, hold
-  +5.6 ps at FF, 231.87 mW). It was built by `make signoff` in a fresh clone from an empty `build/`,
-  taken up from its stamps several times, with the fifth ECO round taken up at later passes
-  after two flow fixes and the flat-timing entries read off its own layout, and the steps of
-  `scripts/signoff.sh` run by hand with the same commands (`runs/top-20-hot-min-layout.rst`).
-  Flat timing passes at SS and FF in both modes
-  (setup +4.3 ps at SS `func`, hold +5.6 ps at FF), and the lane budget comparison in it fails on
-  74 of 1,656 lane pins (pending).
-- top-18 read SIGNOFF PASS at the top on the RTL of commit `d7a6501`, before the `HOT_MIN` mend,
-  with the flow of commit `580e0cf`; its figures are in its record
-  (`runs/top-18-flat-layers.rst`), and none below is top-18's.
+  `runs/lane-08-signoff-pass.rst`).
+- The top of the RTL of `2bfd5f3` read SIGNOFF PASS (top-20: 29 checks, setup +6.1 ps at SS, hold
+  +5.6 ps at FF, 231.87 mW), built by `make signoff` taken up from its stamps several times, with
+  steps run by hand (`runs/top-20-hot-min-layout.rst`). Its flat timing passes at SS and FF in
+  both modes, and the lane budget comparison in it fails on 74 of 1,656 lane pins (pending).
 - `make signoff` signs off the lane (`scripts/signoff.sh hj_lane`) before it builds the top, and
   the top's part counts the lane's result with its own. The fifth ECO round's lists name pins of
-  the synthesized netlist and are resolved on the layout being built; the resolution has run on
-  the top's route database of a build from an empty `build/`, on whose lane the lane's part read
-  SIGNOFF PASS (26 checks), but the round has not run on such a build's `eco4`
-  (`runs/top-21-anchored-eco-lists.rst`).
-- `signoff/pending` lists what is open: one uninterrupted `make signoff` from an empty `build/`
-  (about thirteen hours here, longer than the eight hours in which a run is sure to go on), and
-  the 74 lane pins whose top share is over the frozen lane budget: the test pins and lane 7's ring
-  outputs, which face a top port whose own budget equals the lane's, and lane 7's
-  `res_build_row[8]` (513.0 ps against 510).
+  the synthesized netlist and are resolved on the layout being built; every pin they name is in
+  the top's synthesized netlist of `059179c`. The round has not yet run on an `eco4` built from an
+  empty `build/` (top-21, top-22).
+- `signoff/pending` lists what is open: one `make signoff` from an empty `build/` run to its end
+  (about thirteen hours here, longer than the eight hours in which a run is sure to go on; top-22
+  takes it up from its stamps), and the 74 lane pins of top-20 whose top share is over the frozen
+  lane budget: the test pins and lane 7's ring outputs, which face a top port whose own budget
+  equals the lane's, and lane 7's `res_build_row[8]` (513.0 ps against 510).
 
 ## Targets and results
 
@@ -58,12 +55,12 @@ made it (records in `runs/`).
 | target | required | measured | run |
 |---|---|---|---|
 | core clock | 938 ps | 938 ps at both levels, no relaxed period | all |
-| probe throughput | at least 3.95 probes a cycle | 3.96 | bench `+test=workload`, RTL of `2bfd5f3` |
-| cold-probe latency | at most 15 cycles | 13 | bench `+test=latency`, RTL of `2bfd5f3` |
-| bench runs | all pass | 12 of 12 on the RTL; the lane's 12 on its synthesis and final netlists (`gatesim`, 24 of 24) | RTL of `2bfd5f3`; lane-08 |
-| coverage | 90% of lines and branches | lane 100% and 100% (lane-08); top 99.6% and 98.9% | `signoff --only coverage`, RTL of `2bfd5f3` |
-| mutants | every survivor answered | lane 29 of 30 caught, top 27 of 30; the rest listed in `doc/mutants.rst` | `signoff --only mutants`, RTL of `2bfd5f3` |
-| clock crossings | data whole across each handshake | the shadow and acknowledge rules proved on every crossing instance (`scripts/cdc_formal.sh`) | RTL of `2bfd5f3` |
+| probe throughput | at least 3.95 probes a cycle | 3.96 | bench `+test=workload`, RTL of `059179c` |
+| cold-probe latency | at most 15 cycles | 13 | bench `+test=latency`, RTL of `059179c` |
+| bench runs | all pass | 12 of 12 on the RTL; the lane's 12 on its synthesis and final netlists (`gatesim`, 24 of 24) | RTL of `059179c`; lane-08 |
+| coverage | 90% of lines and branches | lane 100% and 100%, top 99.6% and 99.1% | `signoff --only coverage`, RTL of `059179c` |
+| mutants | every survivor answered | lane 29 of 30 caught, top 27 of 30; the rest listed in `doc/mutants.rst` | `signoff --only mutants`, RTL of `059179c` |
+| clock crossings | data whole across each handshake | the shadow and acknowledge rules proved on every crossing instance (`scripts/cdc_formal.sh`) | RTL of `059179c` |
 | size | about 185,000 cells | 187,134 at synthesis (top 43,766 + 8 x 17,921), `HOT_KEYS` = 8 | sign-off `size`, RTL of `2bfd5f3` |
 | lane outline | 2:1 at 54% | 163.08 x 81.54 um (13,298 um2), 52.9% routed | lane-08 |
 | lane setup slack | 0 | +22.2 ps, routed and extracted | lane-08 |
@@ -78,7 +75,7 @@ made it (records in `runs/`).
 | top routing, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (routing 5 of 5, drc 3 of 3, lvs 7 of 7), figures in `runs/signoff.csv` | top-20 |
 | flat timing | every path and pin across the lanes | timing passes at SS and FF in `func` and `shift` (setup +4.3 ps at SS `func`, test pin paths +18.7 ps; hold +10.4 ps at SS, +5.6 ps at FF; no pin over a slew or capacitance limit); the SS runs fail on the lane budget comparison (above) | top-20 |
 | scan | chains of at most 1,500, shift passes | lane 4 chains (longest 1,303); top 48 chains, its own 16 of 1,004 flops each (longest 1,303); shift simulation passes on the final netlists at both levels | lane-08; top-20 |
-| four-state | no unknown control output after reset | passes (849 ns of simulation) | `scripts/four_state.sh`, RTL of `2bfd5f3` |
+| four-state | no unknown control output after reset | passes (849 ns of simulation) | `scripts/four_state.sh`, RTL of `059179c` |
 | SLVT share | at most 35% per level | 0.2% lane; top 2.1% | lane-08; top-20 |
 | static IR drop | 1% lane, 2% top | lane passes sign-off `ir` (estimate, typical SRAM view); top 10.2 mV (1.46%) VDD, 10.4 mV (1.49%) VSS, sign-off `ir` | lane-08; top-20 |
 
