@@ -365,7 +365,8 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
    * - top-22
      - ``mariestad_hj``
      - ``make signoff`` of the frozen RTL (``059179c``) in a fresh clone from an empty ``build/``,
-       by make alone: running; the lane built to its views and SPEF, its sign-off running
+       by make alone: running; lane to its views and SPEF, lane sign-off SIGNOFF PASS (26, the
+       lock not compared in the clone), top at global placement
      -
      -
      -

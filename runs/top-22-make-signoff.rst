@@ -38,12 +38,29 @@ The build
 ---------
 
 Stage times on the lane's 4 threads and the top's 8, detailed route and ECO rounds on 14
-(``logs/runtimes.txt``)::
+(``logs/runtimes.txt``), with the RTL checks above and CI beside it for part of the time::
 
-    lane: synth 12 s, floorplan 14 s, pdn 32 s, scan 13 s, gplace 67 s, stitch 15 s, place 24 s,
-          cts 61 s, grt 239 s, route and the rest below
+    lane: synth 16 s, floorplan 16 s, pdn 34 s, scan 17 s, gplace 67 s, stitch 15 s, place 24 s,
+          cts 61 s, grt 239 s, route 886 s, final 64 s, views 4 + 20 + 23 + 22 s, spef 8 + 8 s
+    top:  synth 46 s, floorplan 24 s, pdn 248 s, scan 34 s
+
+The lane's part of ``scripts/signoff.sh`` (``make signoff`` runs it once the lane's views and SPEF
+are written): 4 passed, 0 failed (floorplan, clocks, scan shift, sign-off run). The sign-off run's
+own lines::
+
+    PASS  slack        36 of 36 items passed, 657 s
+    PASS  drc          3 of 3 items passed, 1582 s
+    figures: ... synth_cells=17926 ... cell_area_um2=3192 ... power_mw=26.149 period_ns=0.938
+             setup_slack_ns=0.022227 hold_slack_ns=0.006853 ...
+    SIGNOFF PASS hj_lane: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+             goals, faults, record
+
+The lock is not compared in the clone, which has no lock beside it; ``signoff lock`` in the
+project's tree reads LOCK PASS. The lane's figures are lane-08's and top-21's (setup +22.2 ps, hold
++6.9 ps at FF, 26.149 mW): the lane's RTL and flow have not changed since.
 
 Not run yet
 -----------
 
-Everything after the stages listed above.
+The top from its global placement on: route, the five ECO rounds, the final stage, its views and
+SPEF, and the top's part of ``scripts/signoff.sh``.
