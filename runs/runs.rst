@@ -366,11 +366,12 @@ Area is the standard-cell area with taps. Columns that a stage does not reach ar
      - ``mariestad_hj``
      - ``make signoff`` of the frozen RTL (``059179c``) in a fresh clone from an empty ``build/``,
        by make alone: running; lane to its views and SPEF, lane sign-off SIGNOFF PASS (26, the
-       lock not compared in the clone), top at global placement
+       lock not compared in the clone); top through the first ECO round, the second repaired and
+       in its detailed route
+     - -51.6 (``eco2`` repaired, before its route)
      -
-     -
-     -
-     -
-     -
+     - +10.0 at FF (``eco2`` repaired)
+     - 0
+     - 0 (``eco``)
      -
      - top-22-make-signoff.rst
