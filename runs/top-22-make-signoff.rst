@@ -105,7 +105,7 @@ round the two builds run within 13 ps of each other.
 Not run yet
 -----------
 
-The detailed route of the second ECO round was running when this record was written, five and a half
-hours after the start; the third to fifth rounds, the final stage, the top's views and SPEF and the
-top's part of ``scripts/signoff.sh`` have not run. The run is taken up from its stamps by ``make
-signoff`` in the same clone.
+The detailed route of the second ECO round was running when this record was written, five hours
+after the start; the third to fifth rounds, the final stage, the top's views and SPEF and the top's
+part of ``scripts/signoff.sh`` have not run. The run is taken up from its stamps by ``make signoff``
+in the same clone.
